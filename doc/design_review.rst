@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from the plan and the requirements
+alone. Each finding below gives the case that failed, its severity, what was
+changed, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument. A row whose cover does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Same-key events 3 to 5 cycles apart. The write buffer entry of the first
+       drains while the second still holds the old read data, and the second
+       writes back over the first's run.
+     - high
+     - An entry drained in cycle ``w`` stays visible to the fetch stage during
+       ``w``. The fetch stage takes the newest of D, the write buffer and the
+       macro, and the advance stage takes D over that.
+     - bench ``spacing``
+   * - R2
+     - Two patterns share their first predicate. Only the lowest successor
+       state was kept, so the second pattern never matched.
+     - high
+     - A run arrives in every state of ``T[s] & E`` and ``T[0] & E``, and the
+       merge keeps the oldest in each state.
+     - bench ``patterns``
+   * - R3
+     - A quiet key's run is read after a gap of more than 65,536 timestamp
+       units and its age aliases to a small value.
+     - high
+     - Window limited to 32,767 and the epoch rule (two bits per slot). The
+       sweep of the plan is no longer needed.
+     - bench ``expiry``
+   * - R4
+     - A then B+ with B accepting. The accepting run left the stack, so the
+       repeat never counted.
+     - medium
+     - A survivor stays while its state has an outgoing transition, and only
+       arrivals of this event emit.
+     - bench ``patterns``
+   * - R5
+     - Two runs accept on one event, and one record loses the second start.
+     - low
+     - One record for each accept state reached.
+     - bench ``patterns``
+   * - R6
+     - After an odd number of ring accesses a ring reset or a core reset
+       leaves request and acknowledge unequal, and an access is replayed or
+       answered with stale data.
+     - high
+     - Four-phase handshake. The core side is not reset by ``rst_n`` and
+       answers with status 1 during a core reset. After a ring reset the stop
+       waits for the acknowledge to fall.
+     - bench ``core_reset``, ``ring_reset``
+   * - R7
+     - ``rst_n`` falls and the synchronous reset reaches ``evt_tready`` three
+       edges later, so beats are taken in reset. A ring word sent just after
+       ``ring_rst_n`` rises is lost.
+     - medium
+     - ``evt_tready``, ``match_tvalid`` and the ring input register clear
+       asynchronously. A word taken while the ring stop is still in its
+       synchronized reset is held until the reset lifts.
+     - bench ``core_reset``, ``ring_reset``
+   * - R8
+     - A table register behind a clock gate enabled by its write strobe is
+       never clocked in reset and keeps old values.
+     - medium
+     - The clock-gate wrapper opens while the register's reset is active.
+     - bench ``core_reset`` (table readback), four-state reset simulation
+       (not written yet)
+   * - R9
+     - Two rows of engines leave a 26 um band, over the 12 um channel limit.
+     - high
+     - One row of four engines, the top's strip along the south edge, and the
+       predicate column at the west edge.
+     - floorplan check of the top
+   * - R10
+     - A predicate outline of 3,675 um2 cannot hold its cells at 58%.
+     - medium
+     - About 4,300 um2, sized from the first synthesis.
+     - floorplan check (utilization) of ``cep_predicate``
+   * - N1
+     - One event reaches nine accept states. A record queue of at most eight
+       entries with a reservation at issue never issues again.
+     - high
+     - A holding register takes all records of one event and sends one per
+       cycle. The pipeline stalls while it is busy and the next event has
+       records.
+     - bench ``overflow``
+   * - N2
+     - A kept run and a new arrival meet in one state. The merge rule named
+       only successors, and the arrival's record could be lost.
+     - high
+     - Kept runs take part in the merge. An arrival in an accept state always
+       emits, with the oldest arrival's start and count.
+     - bench ``patterns``
+   * - N3
+     - Window 30,000. Other keys move time to 30,000 and 60,000, then the quiet
+       key arrives at 66,000 and its dead run reads as 464 old.
+     - high
+     - The epoch rule judges each stack by the half of the event that wrote
+       it, for any spacing of timestamps.
+     - bench ``expiry``
+   * - N4
+     - A stack still in the pipeline or write buffer when time jumps is
+       written back later and escapes the stale marking.
+     - high
+     - Copies in D and in the write buffer carry their writer's half, and the
+       epoch bits are set from it when the copy is allocated.
+     - bench ``expiry``
+   * - N5
+     - Ring words in consecutive ``ring_clk`` cycles. The stop is busy with
+       the first and the second is lost silently.
+     - medium
+     - The ring master keeps one access outstanding (a port rule). A second
+       word is dropped and the answer carries the overrun bit.
+     - bench ``registers``
+   * - N6
+     - The ring input register leaves its asynchronous reset near a
+       ``ring_clk`` edge and captures a damaged word.
+     - medium
+     - ``ring_rst_n`` must be released synchronously to ``ring_clk``. It has
+       an input delay, so recovery and removal are timed at every flop of the
+       input register.
+     - recovery and removal slack at sign-off (not run yet)
+   * - N7
+     - With the epoch rule in place, the plan's sweep of every slot and the
+       256-cycle clearing walk after reset change no outcome but cost issue
+       cycles and logic.
+     - low
+     - Both are left out. At reset every epoch bit is clear and every slot
+       reads as empty.
+     - bench ``core_reset``, ``expiry``

@@ -1,0 +1,283 @@
+Pattern matcher implementation plan
+===================================
+
+The complex-event pattern matcher serves one stream shard of the offload card.
+It takes one event per clock at 850 MHz on a 256-bit AXI4-Stream, reduces each
+event to a 16-bit predicate vector, keeps a run stack for each key and sends a
+128-bit record for every accepted pattern. It is built in ASAP7 as three levels:
+the top ``cep_top``, the predicate partition ``cep_predicate`` (instance
+``u_predicate``) and four instances of the engine partition ``cep_engine``
+(``u_engine_0`` to ``u_engine_3``), each with four ``fakeram_256x128`` macros.
+Ports, registers and the matching rules are given in the interface guide. This
+document gives the design behind them, with its main sizes and margins.
+
+The automaton follows the table-driven design of "Enhancing Regular Expression
+Processing through Field-Programmable Gate Array-Based Multi-Character
+Non-Deterministic Finite Automata" (sections 4.2.5, 4.2.9 and 4.2.10): a
+token-to-state table and a state-to-state table, loaded at run time. Here the
+tokens are the 16 predicates, and each key keeps its own set of active states as
+a list of runs with a start time and a repeat count.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Register
+     - Work
+   * - 0
+     - ``cep_predicate``
+     - ingress flops
+     - The beat is taken at the edge that ends cycle 0.
+   * - 1
+     - ``cep_predicate``
+     - stage 1
+     - Each unit selects its field and forms the masked difference.
+   * - 2
+     - ``cep_predicate``
+     - stage 2, ``pv_*``
+     - Masked and range tests give the predicate vector.
+   * - 3
+     - ``cep_top``
+     - dispatch FIFO
+     - The vector enters the dispatch FIFO. The key is hashed.
+   * - 4
+     - ``cep_top``
+     - engine queue, ``req_*``
+     - The event is queued for its engine and sent against a credit.
+   * - 5
+     - ``cep_engine``
+     - input FIFO
+     - The engine takes the request.
+   * - 6
+     - ``cep_engine``
+     - issue (A)
+     - The head of the input FIFO is issued.
+   * - 7
+     - ``cep_engine``
+     - A
+     - The issue register reads the bank.
+   * - 8
+     - ``cep_engine``
+     - fetch (A2 to S)
+     - The newest copy of the stack is chosen and the enabled set ``E`` formed.
+   * - 9
+     - ``cep_engine``
+     - advance (S to C)
+     - Ages, liveness, next states and the pairwise age order are registered.
+   * - 10
+     - ``cep_engine``
+     - merge (C to D)
+     - Arrivals and kept runs merge by state, records form, survivors are
+       compacted.
+   * - 11
+     - ``cep_engine``
+     - write buffer, ``rec_*``
+     - The stack goes to the write buffer, the first record to the port.
+   * - 12 to 14
+     - ``cep_top``
+     - record FIFO, level 1, match register
+     - Two levels of round-robin merge the four record streams.
+
+The record of an uncontended event is sampled on ``match`` at edge 15, within
+the 16-cycle limit with one cycle to spare. Every partition port is driven by a
+flop or drives only flops, so each boundary costs one register and no path
+crosses it combinationally.
+
+Flow control
+------------
+
+Each boundary uses credits, because the stages behind each port do not stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Credits
+     - Round trip in cycles
+     - Reason for the size
+   * - ``evt`` to dispatch FIFO
+     - 12
+     - 8
+     - The predicate pipeline (3), the FIFO input flop, the credit flop and its
+       input flop, and the ``evt_tready`` flop. Four spare credits absorb the
+       dispatch FIFO's head waiting on a full engine queue.
+   * - engine queue to engine input FIFO
+     - 4
+     - 4
+     - A hot key issues every second cycle, so four credits keep the FIFO from
+       running dry.
+   * - engine records to record FIFO
+     - 4
+     - 4
+     - The match port carries one record per cycle for all engines.
+
+Engine
+------
+
+Each engine holds 512 slots in two banks. A bank is two macros side by side
+(bits 127:0 and 255:128), 256 rows each. A slot holds the key in bits 31:0 and
+run ``r`` in bits ``32 + 28r`` upward (state, start, count), so eight runs fill
+the 256-bit word.
+
+Issue. The head of the input FIFO is issued unless its slot equals the slot of
+the event issued one cycle earlier, the write buffer could overflow, or the
+pipeline is stalled. Because of the first rule one key gets one event per two
+clocks.
+
+Newest stack. The advance stage needs the stack that the previous event of the
+same slot left. That event is then in the merge result register (D), in the
+write buffer, or already in the macro. The fetch stage chooses among D, the
+write buffer and the read data, and the advance stage chooses again between D
+and the fetched copy. The loop from D through that 2:1 multiplexer, the advance
+stage and the merge stage back to D is two cycles long and is the engine's
+critical loop. The advance stage therefore registers ages, liveness, next-state
+masks and all 28 pairwise age comparisons, and the merge stage only selects.
+
+Write buffer. Eight entries hold stacks until their bank is not being read.
+A new stack for a slot that already has an entry replaces that entry's data. An
+entry that is written to the macro in cycle ``w`` stays visible to the fetch
+stage during ``w``, because an event that read the macro in cycle ``w - 1``
+looks it up then. Issue is held while the entries in use plus the events in
+flight (at most five) could exceed eight. At the engine's average load of one
+event in four, a bank sees about half an operation per cycle, and the buffer
+drains in the cycles its bank is idle.
+
+Records. The merge stage forms one record for each accept state that an arrival
+reaches, up to 15 for one event. The first goes straight to the ``rec_*`` flops
+and the rest wait in a holding register that sends one per cycle. If the next
+event's records reach D while the holding register is still busy, the whole
+pipeline from issue to D stalls, and the issue register keeps reading its
+address so that the read data is valid when the stall ends. A queue with a
+reservation at issue could not hold the 15 records of one event.
+
+Expiry. The epoch rule of the interface guide makes every age exact without a
+sweep of the slots. Each engine keeps two bits for each slot (written in the
+current half of 32,768 timestamp units, or in the previous half) in 1,024 flops.
+When the engine's current half moves on by one, the bits shift, and when it
+jumps by more, they clear. Copies of a stack in D or in the write buffer carry
+the half of the event that wrote them, so a stack that is still in flight when
+time jumps is judged like one in the macro. At reset every bit is clear and every
+slot reads as empty, so the macros need no clearing walk.
+
+Predicate partition
+-------------------
+
+Sixteen units each select one of eight 32-bit fields, compare it under a mask
+with a value and test it against a range. The partition holds 16 x 133 = 2,128
+configuration flops and about 3,000 flops in all. The ingress register takes
+``evt_tdata`` in every cycle without an enable, because the 765 ps input budget
+leaves no time for a multiplexer ahead of 256 flops.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 1.176 ns in ``func``, 10 ns in ``shift``
+     - all but the ring stop
+   * - ``ring_clk``
+     - 10 ns
+     - the ring stop, asynchronous to ``clk``
+
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Every flop is
+on a scan chain, and no chain mixes clocks. Clock gates are the kit's integrated
+gates, behind a wrapper whose gate is open while ``scan_en`` is 1 or the
+register's reset is active.
+
+Each domain has a two-flop reset synchronizer, and the partitions get the
+synchronized core reset through one flop each, so all levels leave reset in the
+same cycle. ASAP7's scan flops have no asynchronous reset, so only three port
+handshakes clear asynchronously from their pins: ``evt_tready``,
+``match_tvalid`` and the ring stop's input register. Because of this no port
+accepts a transfer while the logic behind it is in reset.
+
+The ring stop crosses to the core with a four-phase request and acknowledge,
+each through a two-flop synchronizer. The request word is held while the request
+is high, and the answer while the acknowledge is high. The core side of the
+handshake is not reset by ``rst_n``, so the ring keeps working through a core
+reset and answers with status 1.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Derivation
+   * - ``cep_engine``
+     - 89 x 178 um
+     - Four macros of 16.72 x 84 um stand in two columns of two. Their
+       5,618 um2 and about 20,000 cells of 0.13 um2 (2,600 um2) over 15,842 um2
+       give 52%. The columns are 16.72 um wide, so the central channel is 55 um.
+   * - ``cep_predicate``
+     - 21.5 x 200 um
+     - About 19,000 cells (2,470 um2) at 58% need 4,260 um2. A column as tall as
+       the die puts every ingress pin a few microns from its flop.
+   * - ``cep_top``
+     - 406 x 200 um
+     - The predicate column, a 6 um gap, four engines of 89 um with gaps of 6 um,
+       and margins. Below the engine row a strip of about 18 um holds the top's
+       own cells.
+
+Bank 0 stands in the engine's left column, mirrored so that its pins face east,
+and bank 1 in the right column with its pins facing west. All four macros' pins
+thus face the channel that holds the logic, and the engine's ports lie on its
+south edge at the channel's mouth. Each engine's queue and record FIFO stand in
+the strip below its port mouth. The hash and dispatch sit at the strip's west
+end next to the predicate column's vector outputs, and the record merge tree and
+the match register at its east end. The ring stop stands near the ring pins on
+the south edge.
+
+The partitions route on M1 to M6. The top routes on M1 to M7 and only on M7
+over the partitions.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left for the block
+   * - ``evt_*`` in and out
+     - 765 ps outside
+     - 411 ps less 35 ps of uncertainty: one flop at the pin and a short wire
+   * - ``match_*`` in and out
+     - 530 ps outside
+     - 646 ps less uncertainty: the load enable of the match register
+   * - ``ring_*``
+     - 4.0 ns outside
+     - 6.0 ns
+   * - engine and predicate ports
+     - flop to flop across one boundary
+     - split between the levels as the constraints state
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and supply pins on M6. M5
+straps cross the macros and join their M4 rails. The top's M7 straps join the
+partitions' M6 pins and carry the top's supply pins. Static IR drop is shared
+out as 1.4% inside each partition and 1.5% in the top, 2.9% at a partition's
+cells in all, under the 3% limit. Each macro is taken to draw 3.5 mW.
+
+Revision B
+----------
+
+The repeat cap takes bits 31:24 of each engine's ``CONTROL`` register, which
+read as zero in this revision. A run whose count has reached a nonzero cap no
+longer forks. The fork logic lies in the advance and merge stages next to the
+macros, and is placed with density headroom. The ``CONTROL`` register's clock
+gate has room for eight more flops.
