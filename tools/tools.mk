@@ -1,0 +1,21 @@
+# Tool command lines for the Makefile
+
+# threads of one step, and the processors they are pinned to
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+# synthesis: $(call SYNTH,top,out dir,sdc,sources)
+SYNTH = $(PIN) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# place and route: $(call PNR,build dir,design,stage script,log)
+PNR = DESIGN=$(2) BUILD_DIR=$(1) $(PIN) laypnr -no_splash -threads $(THREADS) -exit -log $(4) $(3)
+
+# equivalence of a netlist with the RTL: $(call EQUIV,top,work dir,netlist,sources)
+EQUIV = THREADS=$(THREADS) $(PIN) tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# simulator
+SIM = poppy
+
+# tool versions, for the run records
+TOOL_VERSIONS = { gatesyn --version; laypnr -version; poppy --version; eqcheck --version; } 2>&1
