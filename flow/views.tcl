@@ -1,0 +1,15 @@
+# Abstract and timing view of a partition, one corner a session
+source flow/common.tcl
+load_stage 5_place
+
+# constraints without the port driver, which the top's own cells replace
+set ::env(SDC_BLOCK_VIEW) 1
+read_constraints
+estimate_parasitics -placement
+
+# views
+write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+}
+puts "wrote the $corner views of $design"
