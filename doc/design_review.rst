@@ -24,33 +24,33 @@ changed, and the test or run that covers it. Bench runs are named by their
      - An entry drained in cycle ``w`` stays visible to the fetch stage during
        ``w``. The fetch stage takes the newest of D, the write buffer and the
        macro, and the advance stage takes D over that.
-     - bench ``spacing``
+     - bench ``write_buffer``
    * - R2
      - Two patterns share their first predicate. Only the lowest successor
        state was kept, so the second pattern never matched.
      - high
      - A run arrives in every state of ``T[s] & E`` and ``T[0] & E``, and the
        merge keeps the oldest in each state.
-     - bench ``patterns``
+     - bench ``merge``
    * - R3
      - A quiet key's run is read after a gap of more than 65,536 timestamp
        units and its age aliases to a small value.
      - high
      - Window limited to 32,767 and the epoch rule (two bits per slot). The
        sweep of the plan is no longer needed.
-     - bench ``expiry``
+     - bench ``epoch``
    * - R4
      - A then B+ with B accepting. The accepting run left the stack, so the
        repeat never counted.
      - medium
      - A survivor stays while its state has an outgoing transition, and only
        arrivals of this event emit.
-     - bench ``patterns``
+     - bench ``merge``
    * - R5
      - Two runs accept on one event, and one record loses the second start.
      - low
      - One record for each accept state reached.
-     - bench ``patterns``
+     - bench ``merge``
    * - R6
      - After an odd number of ring accesses a ring reset or a core reset
        leaves request and acknowledge unequal, and an access is replayed or
@@ -101,21 +101,21 @@ changed, and the test or run that covers it. Bench runs are named by their
      - high
      - Kept runs take part in the merge. An arrival in an accept state always
        emits, with the oldest arrival's start and count.
-     - bench ``patterns``
+     - bench ``merge``
    * - N3
      - Window 30,000. Other keys move time to 30,000 and 60,000, then the quiet
        key arrives at 66,000 and its dead run reads as 464 old.
      - high
      - The epoch rule judges each stack by the half of the event that wrote
        it, for any spacing of timestamps.
-     - bench ``expiry``
+     - bench ``epoch``
    * - N4
      - A stack still in the pipeline or write buffer when time jumps is
        written back later and escapes the stale marking.
      - high
      - Copies in D and in the write buffer carry their writer's half, and the
        epoch bits are set from it when the copy is allocated.
-     - bench ``expiry``
+     - bench ``epoch``
    * - N5
      - Ring words in consecutive ``ring_clk`` cycles. The stop is busy with
        the first and the second is lost silently.
@@ -138,4 +138,4 @@ changed, and the test or run that covers it. Bench runs are named by their
      - low
      - Both are left out. At reset every epoch bit is clear and every slot
        reads as empty.
-     - bench ``core_reset``, ``expiry``
+     - bench ``core_reset``, ``epoch``
