@@ -333,7 +333,7 @@ Matching
 The predicate partition turns each event into a 16-bit predicate vector ``P``.
 The top hashes the key to a slot and hands key, timestamp and ``P`` to one of
 four engines. Each engine holds 512 slots, and each slot holds one key's
-stack: the key and up to ``RUN_SLOTS`` runs (8 in this block). A run is a
+stack: the key and up to ``RUN_SLOTS`` runs (6 in this block). A run is a
 state (1 to 15), a start (low 16 bits of the timestamp of the event that
 started it) and a repeat count. State 0 is the start state and is never
 stored.
@@ -352,7 +352,8 @@ then reads the stack of the event's slot.
    run, the event counts an eviction and sees an empty stack.
 3. A live run in state ``s`` with ``T[s] & E`` empty is kept as it is.
 4. A live run in state ``s`` with ``T[s] & E`` not empty arrives in every
-   state ``j`` of ``T[s] & E``. The arrival in ``s`` itself (the repeat) has
+   state ``j`` of ``T[s] & E``. An arrival in state 0 ends the run, because
+   state 0 is never stored. The arrival in ``s`` itself (the repeat) has
    count + 1, saturating at 255. Every other arrival has count 0. All keep
    the run's start.
 5. A new run arrives in every state ``j`` of ``T[0] & E``, with start

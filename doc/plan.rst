@@ -120,8 +120,11 @@ Engine
 
 Each engine holds 512 slots in two banks. A bank is two macros side by side
 (bits 127:0 and 255:128), 256 rows each. A slot holds the key in bits 31:0 and
-run ``r`` in bits ``32 + 28r`` upward (state, start, count), so eight runs fill
-the 256-bit word.
+run ``r`` in bits ``32 + 28r`` upward (state, start, count). The word has room
+for eight runs, and ``RUN_SLOTS`` sets how many are used. The first synthesis
+gave 25,500 engine cells with eight runs, 24,300 with seven and 22,650 with
+six, so the block uses six, the count nearest the planned 20,000 cells. The
+unused run fields are written as zero.
 
 Issue. The head of the input FIFO is issued unless its slot equals the slot of
 the event issued one cycle earlier, the write buffer could overflow, or the

@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import cep_model  # noqa: E402
-from cep_model import Block, request_word, slot_hash  # noqa: E402
+from cep_model import RUN_SLOTS, Block, request_word, slot_hash  # noqa: E402
 
 ALL = 0x600
 
@@ -230,13 +230,13 @@ class MatchTest(unittest.TestCase):
         records = self.event(90, 10, [0])
         self.assertEqual([r.state for r in records], every)
         engine, slot = slot_hash(90)
-        self.assertEqual(self.block.engines[engine].dropped, 7)
+        self.assertEqual(self.block.engines[engine].dropped, 15 - RUN_SLOTS)
         runs = self.block.engines[engine].stacks[slot].runs
-        self.assertEqual([r.state for r in runs], list(range(15, 7, -1)))
+        self.assertEqual([r.state for r in runs], list(range(15, 15 - RUN_SLOTS, -1)))
         records = self.event(90, 20, [0])
         self.assertEqual(summary(records)[0], (1, 20, 0))
         self.assertEqual(summary(records)[-1], (15, 10, 1))
-        self.assertEqual(self.block.engines[engine].dropped, 14)
+        self.assertEqual(self.block.engines[engine].dropped, 2 * (15 - RUN_SLOTS))
 
     def test_count_saturates(self):
         configure(self.block, ps={0: [1]}, transitions={0: [1], 1: [1]}, accept=[1], window=32767)

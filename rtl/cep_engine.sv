@@ -1,6 +1,6 @@
 // Engine partition
 module cep_engine #(
-  parameter int RUN_SLOTS = 8
+  parameter int RUN_SLOTS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
