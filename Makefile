@@ -99,3 +99,5 @@ ci-floorplan: $(BUILD)/cep_engine/5_place.odb
 
 clean:
 	rm -rf $(BUILD)/cep_engine $(BUILD)/cep_predicate $(BUILD)/cep_top
+
+include mk/ci.mk
