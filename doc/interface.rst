@@ -85,7 +85,9 @@ Event ingress
 
 Timestamps must not decrease from one event to the next. The block sustains one
 event per clock while no engine is held, and one event per two clocks for a
-stream of one key.
+stream of one key. One engine alone sustains at least 810 events per 1000
+cycles while its events alternate between its two banks in equal runs of one to
+seven events.
 
 Match output
 ------------
@@ -129,9 +131,12 @@ Match output
 
 Records of one engine leave in the order of their events, and the records of
 one event in ascending state order. Records of different engines are merged
-round-robin, so their relative order is free. Without contention, a record
-leaves 15 cycles after its event was accepted (the edge that takes the event
-is cycle 0, and ``match_tvalid`` is first sampled high at edge 15).
+round-robin, so their relative order is free. When records of several engines
+wait, they leave in turn. A record that waits in the block, once the earlier
+records of its engine have left, lets at most six records of other engines
+leave before it. Without contention, a record leaves 15 cycles after its event
+was accepted (the edge that takes the event is cycle 0, and ``match_tvalid`` is
+first sampled high at edge 15).
 
 Register ring
 -------------

@@ -21,6 +21,7 @@ WINDOW = 0x06
 LATENCY = 0x07
 RESET_ON = 0x08
 RESET_OFF = 0x09
+FAIRNESS = 0x0A
 RING = 0x11
 SECOND_WORD = 0x12
 RING_RESET = 0x13
@@ -37,11 +38,13 @@ SECOND = 0x2
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_STRETCHES = 2
+READY_LOW_FIRST = 3
 
 # window figures
 WINDOW_START = 0
 WINDOW_EVENTS = 1
 WINDOW_HOT = 2
+WINDOW_ENGINE = 3
 
 ALL = 0x600
 TOP_EVENTS = 0x001
@@ -230,22 +233,54 @@ def unit_values(generator):
     return [control] + others
 
 
-def fill_registers(case, broadcast):
-    """Write every table and predicate register, in an order that differs between neighbours."""
-    generator = case.random
+def register_order(broadcast):
+    """Addresses of every table and predicate register, in an order that differs between neighbours."""
     engines = [6] if broadcast else [2, 3, 4, 5]
+    tables = []
     for block in engines:
         base = block << 8
-        tables = [0x10 + s for s in range(16)]
+        transitions = [0x10 + s for s in range(16)]
         selects = list(range(16))
-        order = tables + selects + [0x20, 0x21] if block % 2 == 0 else selects + tables + [0x21, 0x20]
-        for offset in order:
-            case.ring_write(base + offset, generator.randrange(1 << 32))
+        order = (transitions + selects + [0x20, 0x21] if block % 2 == 0
+                 else selects + transitions + [0x21, 0x20])
+        tables.append([base + offset for offset in order])
+    units = []
     for u in range(16):
-        values = unit_values(generator)
         order = [0, 1, 2, 3, 4] if u % 2 == 0 else [4, 3, 2, 1, 0]
-        for r in order:
-            case.ring_write(0x100 + 8 * u + r, values[r])
+        units.append([0x100 + 8 * u + r for r in order])
+    return tables, units
+
+
+def fill_registers(case, broadcast, complement=False):
+    """Write every table and predicate register, the engines' writes between those of the units.
+
+    With complement set, each register takes the inverse of its value. Each unit's first register is
+    written again at the end, so that every unit register holds its value through a write of the unit.
+    """
+    generator = case.random
+    tables, units = register_order(broadcast)
+    steps = max(len(order) for order in tables)
+    for u, unit in enumerate(units):
+        values = unit_values(generator)
+        for r, address in enumerate(unit):
+            if complement:
+                value = ~case.model.read(address) & 0xFFFFFFFF
+            else:
+                value = values[address & 0x7]
+            case.ring_write(address, value)
+            # an engine register between two writes of a unit
+            step = 5 * u + r
+            for order in tables:
+                if step < len(order):
+                    data = generator.randrange(1 << 32)
+                    if complement:
+                        data = ~case.model.read(order[step]) & 0xFFFFFFFF
+                    case.ring_write(order[step], data)
+        case.ring_write(unit[0], case.model.read(unit[0]))
+    for step in range(5 * len(units), steps):
+        for order in tables:
+            if step < len(order):
+                case.ring_write(order[step], generator.randrange(1 << 32))
 
 
 def read_registers(case):
@@ -453,7 +488,80 @@ def write_buffer():
                     case.event(filler, time, (0,))
             case.idle(30)
     case.finish_phase()
+    every_slot(case)
     case.write()
+
+
+def every_slot(case):
+    """Fill every slot with six runs, read each back from the banks, and age each by the epoch rule."""
+    case.unit(1, 2, mask=0x2, value=0x2)
+    case.unit(2, 2, mask=0x4, value=0x4)
+    case.tables(ps={0: range(1, 7), 1: [7, 8], 2: [11]},
+                transitions={0: range(1, 7), 1: [7], 2: [10], 3: [8], 4: [10], 5: [10], 6: [11]},
+                accept=[7, 8, 11], window=32767)
+    case.sync()
+    create = attribute_bits([0])
+    advance = attribute_bits([1])
+    late = attribute_bits([2])
+    none = attribute_bits([])
+    order = [bank * 256 + row for first in range(0, 256, 7) for bank in range(2)
+             for row in range(first, min(first + 7, 256))]
+
+    # one engine at one event per clock, seven events per bank in turn
+    time = 0x20 * 32768 + 100
+    case.put(WINDOW, WINDOW_START)
+    for slot in order:
+        case.event(key_in(0, slot, 300), time, create)
+        time += 1
+    case.put(WINDOW, WINDOW_ENGINE)
+    for slot in order:
+        for e in (1, 2, 3):
+            case.event(key_in(e, slot, 300), time, create)
+            time += 1
+    case.drain()
+    case.idle(40)
+
+    # revisit from the banks, runs 3 and 5 reporting from both halves of the word
+    for slot in reversed(order):
+        for e in range(4):
+            case.event(key_in(e, slot, 300), time, advance)
+            time += 1
+    case.finish_phase()
+
+    # store each slot while its engine has moved to the next half, then revisit it from the banks
+    # The last slot of the order moves each engine's half, and the one before it does so for the
+    # last slot's own turn.
+    first_half = 0x40
+    half = first_half
+    for slot in order:
+        keys = [key_in(e, slot, 301) for e in range(4)]
+        for e in range(4):
+            case.event(keys[e], (half + 1) * 32768 - 5, create, gap=2 if e == 0 else 0)
+        mover = order[-1] if slot != order[-1] else order[-2]
+        for e in range(4):
+            case.event(key_in(e, mover, 302), (half + 1) * 32768 + 1, none)
+        case.idle(12)
+        for e in range(4):
+            case.event(keys[e], (half + 1) * 32768 + 5, advance)
+        half += 1
+    case.finish_phase()
+
+    # Each slot was last written three or more halves ago, with runs that would be live by age and by
+    # the previous-half rule. Every engine moves to the event's half first, so the slots read as empty
+    # only by their own epoch bits.
+    half += 5 if (half - first_half) % 2 == 0 else 4
+    for parity in range(2):
+        time = half * 32768 + 10
+        for e in range(4):
+            case.event(key_in(e, order[-2], 302), time, none, gap=4 if e == 0 else 0)
+        case.idle(12)
+        for index, slot in enumerate(order):
+            if index % 2 != parity:
+                continue
+            for e in range(4):
+                case.event(key_in(e, slot, 301), time + index, late)
+        half += 1
+    case.finish_phase()
 
 
 # 7. merges, shared predicates and simultaneous accepts (design review R2, R4 and R5)
@@ -512,7 +620,63 @@ def merge():
         case.event(key, base + 300, attribute_bits([1]), gap=3)
         case.event(key, base + 350, attribute_bits([2]), gap=3)
     case.finish_phase()
+    many_accepts(case)
     case.write()
+
+
+def clear_tables(case):
+    for offset in range(0x20):
+        case.ring_write(ALL + offset, 0)
+
+
+def many_accepts(case):
+    """Records in many accept states per event, from repeats and from moves of counted runs."""
+    # a run climbs one state per event and repeats in each, so the highest record is a move
+    clear_tables(case)
+    case.tables(ps={0: [1], 1: range(1, 16)},
+                transitions={0: [1], **{s: [s, s + 1] for s in range(1, 15)}, 15: [15]},
+                accept=range(1, 16), window=32767)
+    case.sync()
+    keys = [key_in(e, 60 + 7 * e, 10) for e in range(4)]
+    time = 20000
+    for key in keys:
+        case.event(key, time, attribute_bits([0]), gap=2)
+    for n in range(16):
+        for key in keys:
+            time += 1
+            case.event(key, time, attribute_bits([1] if n % 5 else [0, 1]))
+    case.finish_phase()
+
+    # two runs of one start, the lower one repeating alone in an accept state
+    clear_tables(case)
+    case.tables(ps={0: [1, 5], 1: [1], 2: [6]}, transitions={0: [1, 5], 1: [1], 5: [6], 6: [6]},
+                accept=[1, 6], window=32767)
+    case.sync()
+    for n, key in enumerate(keys):
+        base = 21000 + 100 * n
+        case.event(key, base, attribute_bits([0]), gap=3)
+        case.event(key, base + 10, attribute_bits([1]), gap=3)
+        case.event(key, base + 20, attribute_bits([0]), gap=3)
+        case.event(key, base + 30, attribute_bits([1, 2]), gap=3)
+        case.event(key, base + 40, attribute_bits([1]))
+    case.finish_phase()
+
+    # random tables with self loops, every state accepting, a few keys
+    generator = case.random
+    clear_tables(case)
+    ps = {p: generator.sample(range(1, 16), generator.randrange(2, 6)) for p in range(10)}
+    transitions = {s: sorted(set([s] * (generator.random() < 0.7) + generator.sample(range(1, 16), 2)))
+                   for s in range(1, 16)}
+    transitions[0] = generator.sample(range(1, 16), 3)
+    case.tables(ps=ps, transitions=transitions, accept=range(1, 16), window=32767)
+    case.sync()
+    dense = [key_in(e, 80 + 3 * e, 11 + n) for e in range(4) for n in range(2)]
+    time = 30000
+    for n in range(320):
+        time += generator.choice([0, 1, 7, 50])
+        bits = generator.sample(range(10), generator.choice([1, 1, 2, 3]))
+        case.event(generator.choice(dense), time, attribute_bits(bits), gap=generator.choice([0, 0, 2]))
+    case.finish_phase()
 
 
 # 8. expiry and the epoch rule (design review R3)
@@ -721,7 +885,34 @@ def backpressure():
     case.sync()
     case.counters()
     case.sync()
+    fairness(case, time)
     case.write()
+
+
+def fairness(case, time):
+    """Records of every engine held behind a long stall, then taken in turn.
+
+    An engine absorbs eight events while its output is held, so every record of these events is made
+    and waits in the block when the stall ends.
+    """
+    generator = case.random
+    clear_tables(case)
+    case.tables(ps={0: [1, 2, 3], 1: [4]}, transitions={0: [1, 2, 3, 4]}, accept=[1, 2, 3, 4],
+                window=1000)
+    case.sync()
+    for counts in ((8, 8, 8, 8), (8, 2, 8, 2), (1, 8, 5, 8), (8, 8, 1, 1), (3, 6, 8, 4)):
+        events = [e for e in range(4) for _ in range(counts[e])]
+        generator.shuffle(events)
+        case.put(FAIRNESS, 1)
+        case.put(READY, READY_LOW_FIRST | (400 << 8))
+        for e in events:
+            time += generator.choice([0, 1])
+            key = key_in(e, 200 + 9 * generator.randrange(6), 70 + e)
+            case.event(key, time, attribute_bits(generator.choice([[0], [0, 1], [1]])))
+        case.drain()
+        case.put(FAIRNESS, 0)
+        case.ready(READY_HIGH)
+    case.finish_phase()
 
 
 # 11. registers and predicate units
@@ -836,10 +1027,57 @@ def registers():
         case.event(fields[0], fields[1], fields[2:], gap=1)
     case.finish_phase()
 
-    # every register of every engine and unit, written alone and read back
+    unit_bounds(case)
+
+    # every register of every engine and unit, written alone and read back, then inverted
     fill_registers(case, broadcast=False)
     read_registers(case)
+    fill_registers(case, broadcast=False, complement=True)
+    read_registers(case)
     case.write()
+
+
+def unit_bounds(case):
+    """Every unit's range and masked tests at their bounds, alone and together, seen through records."""
+    generator = case.random
+
+    # unit u tests attribute u % 6, its range in a top byte of its own, its mask on the low half
+    clear_tables(case)
+    units = []
+    for u in range(16):
+        low = ((0x10 + u) << 24) | generator.randrange(1 << 22)
+        high = low + 1 + generator.randrange(1 << 22)
+        while True:
+            value = generator.randrange(1, 1 << 16)
+            if all(value != (bound & 0xFFFF) for bound in (low - 1, low, high, high + 1)):
+                if all(value != other[3] for other in units):
+                    break
+        units.append((u % 6, low, high, value))
+        case.unit(u, 2 + u % 6, mask=0xFFFF, value=value, low=low, high=high)
+    case.tables(ps={u: [u % 15 + 1] for u in range(16)}, transitions={0: range(1, 16)},
+                accept=range(1, 16), window=100)
+
+    time = 8000
+    for enables in (0x200, 0x100, 0x300):
+        for u in range(16):
+            case.ring_write(0x100 + 8 * u, (2 + u % 6) | enables)
+        case.sync()
+        for u, (field, low, high, value) in enumerate(units):
+            middle = (low + high) // 2
+            probes = [low - 1, low, middle, high, high + 1,
+                      (middle & ~0xFFFF) | value,
+                      ((middle & ~0xFFFF) | value) ^ 0x1,
+                      ((middle & ~0xFFFF) | value) ^ 0x8000,
+                      ((middle & ~0xFFFF) | value) ^ 0x10000,
+                      ((high + 0x01000000) & ~0xFFFF) | value]
+            for probe in probes:
+                attributes = [0] * 6
+                attributes[field] = probe & 0xFFFFFFFF
+                time += 1
+                case.event(key_in(u % 4, 100 + 5 * u, 12), time, attributes, gap=1)
+        case.finish_phase()
+    for u in range(16):
+        case.ring_write(0x100 + 8 * u, 0)
 
 
 # 12. random tables and traffic

@@ -3,7 +3,7 @@ module cep_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int OPERATIONS = 16384;
+  localparam int OPERATIONS = 65536;
   localparam int EVENTS = 8192;
   localparam int WATCHDOG_CYCLES = 150000;
   localparam int ACCEPT_TIMEOUT = 20000;
@@ -17,6 +17,15 @@ module cep_top_tb;
   localparam int RING_ANSWER_LIMIT_AFTER_RESET = 28;
   localparam int RECORD_LATENCY = 15;
 
+  // One engine alone sustains this many events per 1000 cycles while its events alternate between its
+  // banks in equal runs of up to seven.
+  localparam int ENGINE_EVENTS_PER_KCYCLE = 810;
+
+  // A record counts as waiting in the block once its event was taken FAIRNESS_WAIT cycles ago. The
+  // specification then lets at most FAIRNESS_LIMIT records of other engines leave before it.
+  localparam int FAIRNESS_WAIT = 40;
+  localparam int FAIRNESS_LIMIT = 6;
+
   // operation codes, as model/make_cases.py writes them
   localparam logic [7:0] OP_EVENT = 8'h01;
   localparam logic [7:0] OP_ATTRIBUTES = 8'h02;
@@ -27,6 +36,7 @@ module cep_top_tb;
   localparam logic [7:0] OP_LATENCY = 8'h07;
   localparam logic [7:0] OP_RESET_ON = 8'h08;
   localparam logic [7:0] OP_RESET_OFF = 8'h09;
+  localparam logic [7:0] OP_FAIRNESS = 8'h0A;
   localparam logic [7:0] OP_RING = 8'h11;
   localparam logic [7:0] OP_SECOND_WORD = 8'h12;
   localparam logic [7:0] OP_RING_RESET = 8'h13;
@@ -121,6 +131,9 @@ module cep_top_tb;
   int window_events = 0;
   bit measure_latency = 1'b0;
   int latency_max = -1;
+  bit check_fairness = 1'b0;
+  int passed_by [4] = '{0, 0, 0, 0};
+  int passed_max = 0;
 
   // ring side
   answer_t answers [$];
@@ -193,6 +206,11 @@ module cep_top_tb;
           match_tready = ($urandom_range(0, 3) != 0);
         end
       end
+      3: begin
+        match_tready = (stretch_left == 0);
+        if (stretch_left > 0)
+          stretch_left--;
+      end
       default: match_tready = 1'b1;
     endcase
   end
@@ -240,6 +258,8 @@ module cep_top_tb;
     end
     head = expected[engine].pop_front();
     seen_in_segment++;
+    if (check_fairness)
+      note_turn(engine, edge_number);
     if (data[93:0] !== head.record[93:0] || data[127:94] !== '0)
       fail($sformatf("record of event %0d on engine %0d: expected %s, seen %s", head.index, engine, describe(head.record), describe(data)));
     if (measure_latency) begin
@@ -248,6 +268,26 @@ module cep_top_tb;
         latency_max = int'(latency);
       if (latency != longint'(RECORD_LATENCY))
         fail($sformatf("record of event %0d left %0d cycles after its event, the specification states %0d", head.index, latency, RECORD_LATENCY));
+    end
+  endtask
+
+  // Count, for every engine with a queued record, the records of other engines that leave before it.
+  task automatic note_turn(input int engine, input longint edge_number);
+    longint taken_edge;
+    passed_by[engine] = 0;
+    for (int e = 0; e < 4; e++) begin
+      if (e == engine || expected[e].size() == 0 || int'(expected[e][0].segment) != segment)
+        continue;
+      taken_edge = accept_edge[int'(expected[e][0].index) % EVENTS];
+      if (taken_edge < 0 || edge_number - taken_edge < longint'(FAIRNESS_WAIT)) begin
+        passed_by[e] = 0;
+        continue;
+      end
+      passed_by[e]++;
+      if (passed_by[e] > passed_max)
+        passed_max = passed_by[e];
+      if (passed_by[e] == FAIRNESS_LIMIT + 1)
+        fail($sformatf("record of event %0d on engine %0d waits behind %0d records of other engines, more than %0d", expected[e][0].index, e, passed_by[e], FAIRNESS_LIMIT));
     end
   endtask
 
@@ -339,6 +379,8 @@ module cep_top_tb;
     value = (window_events > 0) ? (1000 * longint'(window_events)) / cycles : 0;
     $display("%0d events accepted in %0d cycles", window_events, cycles);
     $display("FIGURE %s %0d", figure, value);
+    if (figure == "engine_events_per_kcycle" && value < longint'(ENGINE_EVENTS_PER_KCYCLE))
+      fail($sformatf("one engine took %0d events per 1000 cycles, the specification states %0d", value, ENGINE_EVENTS_PER_KCYCLE));
   endtask
 
   task automatic event_side();
@@ -365,15 +407,28 @@ module cep_top_tb;
           repeat (int'(argument)) clk_step();
         OP_DRAIN:
           drain(int'(argument));
-        OP_READY:
-          ready_mode = int'(argument);
+        OP_READY: begin
+          ready_mode = int'(argument[7:0]);
+          stretch_left = int'(argument[23:8]);
+        end
+        OP_FAIRNESS: begin
+          check_fairness = argument[0];
+          for (int e = 0; e < 4; e++)
+            passed_by[e] = 0;
+          if (!argument[0])
+            $display("at most %0d records of other engines left before a queued record", passed_max);
+        end
         OP_WINDOW: begin
           if (argument == 0) begin
             window_open = 1'b1;
             window_first = -1;
             window_events = 0;
           end else begin
-            close_window(argument == 1 ? "events_per_kcycle" : "hot_events_per_kcycle");
+            case (int'(argument))
+              1: close_window("events_per_kcycle");
+              2: close_window("hot_events_per_kcycle");
+              default: close_window("engine_events_per_kcycle");
+            endcase
           end
         end
         OP_LATENCY: begin
