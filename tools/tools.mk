@@ -14,8 +14,9 @@ PNR = DESIGN=$(2) BUILD_DIR=$(1) $(PIN) laypnr -no_splash -threads $(THREADS) -e
 # equivalence of a netlist with the RTL: $(call EQUIV,top,work dir,netlist,sources)
 EQUIV = THREADS=$(THREADS) $(PIN) tools/equiv.sh $(1) $(2) $(3) $(4)
 
-# simulator
+# simulator, and a four-state netlist simulation: $(SIM_RUN) top file_list threads
 SIM = poppy
+SIM_RUN = tools/simulate.sh
 
 # tool versions, for the run records
 TOOL_VERSIONS = { gatesyn --version; laypnr -version; poppy --version; eqcheck --version; } 2>&1
