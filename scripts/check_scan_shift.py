@@ -1,0 +1,320 @@
+#!/usr/bin/env python3
+# Scan shift simulation of the placed levels
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+LEVELS = ["cep_engine", "cep_predicate", "cep_top"]
+PARTITIONS = ["cep_engine", "cep_predicate"]
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+CELL_GROUPS = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020", "SEQ_RVT_TT_220101",
+               "SIMPLE_RVT_TT_201020"]
+STITCH_LINE = re.compile(r"scan: chain (\d+) on (\S+) from scan_in\[(\d+)\] through (\d+) flops to scan_out\[(\d+)\]")
+SHIFT_PERIOD_NS = 10
+
+# chains of the top that run through the partitions: top chain, partition instance, partition chain
+PARTITION_CHAINS = [(2, "cep_predicate", 0), (3, "cep_predicate", 1)] + [
+    (4 + 2 * engine + chain, "cep_engine", chain) for engine in range(4) for chain in range(2)]
+
+
+def fail(text):
+    print(f"scan-shift: FAIL {text}")
+    sys.exit(1)
+
+
+def run(label, command, log_path, timeout):
+    print(f"scan-shift: running {label} (log {log_path})")
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"{label} ran past {timeout} s (log {log_path})")
+    except FileNotFoundError:
+        fail(f"{label} is not installed ({command[0]})")
+    print(f"scan-shift: exit code {result.returncode} after {time.time() - start:.0f} s")
+    return result.returncode
+
+
+def snapshot(build, level, work, stage):
+    # copy the inputs first, because the flow may rewrite them during the check
+    os.makedirs(work, exist_ok=True)
+    names = [f"{stage}.def", "4_gplace.log"] + ([f"{level}.lef"] if level in PARTITIONS else [])
+    for name in names:
+        source = os.path.join(build, level, name)
+        if not os.path.exists(source):
+            fail(f"{source} is missing")
+
+    # The stitching report must come from the run that placed the DEF.
+    report_time = os.path.getmtime(os.path.join(build, level, "4_gplace.log"))
+    layout_time = os.path.getmtime(os.path.join(build, level, f"{stage}.def"))
+    if report_time > layout_time:
+        fail(f"{build}/{level}/4_gplace.log is newer than its {stage}.def, so the flow is rebuilding {level}")
+
+    for name in names:
+        source = os.path.join(build, level, name)
+        before = os.stat(source)
+        shutil.copy2(source, os.path.join(work, name))
+        after = os.stat(source)
+        if (before.st_mtime, before.st_size) != (after.st_mtime, after.st_size):
+            fail(f"{source} was rewritten while it was copied")
+    print(f"scan-shift: copied {', '.join(names)} of {level} into {work}")
+
+
+def break_chains(work, stage):
+    # report chain 0 one flop longer than stitched, and cut scan_out[1] from its last flop
+    log_path = os.path.join(work, "4_gplace.log")
+    text = open(log_path).read()
+    match = re.search(r"(scan: chain 0 on \S+ from scan_in\[0\] through )(\d+)", text)
+    if not match:
+        fail("the bad input could not be made: no chain 0 in the report")
+    text = text[:match.start(2)] + str(int(match.group(2)) + 1) + text[match.end(2):]
+    open(log_path, "w").write(text)
+    def_path = os.path.join(work, f"{stage}.def")
+    lines = open(def_path).read().split("\n")
+    for index, line in enumerate(lines):
+        if line.strip().startswith("- ") and "( PIN scan_out[1] )" in line:
+            lines[index] = re.sub(r"\( (?!PIN)\S+ \S+ \)", "", line)
+            break
+    else:
+        fail("the bad input could not be made: no net of scan_out[1] on one DEF line")
+    open(def_path, "w").write("\n".join(lines))
+    print(f"scan-shift: bad input, chain 0 reported {int(match.group(2)) + 1} long instead of {match.group(2)}, "
+          f"and scan_out[1] cut from its last flop, in {work}")
+
+
+def chain_settings(level):
+    with open(f"flow/{level}.tcl") as source:
+        match = re.search(r"^\s*set\s+scan_chains\s+\{([^}]*)\}", source.read(), re.MULTILINE)
+    if not match:
+        fail(f"flow/{level}.tcl sets no scan_chains")
+    words = match.group(1).split()
+    return {int(chain): clock for chain, clock in zip(words[0::2], words[1::2])}
+
+
+def stitched_chains(level, work):
+    # read the lengths from the stitching report of global placement
+    chains = {}
+    with open(os.path.join(work, "4_gplace.log")) as log:
+        for line in log:
+            match = STITCH_LINE.search(line)
+            if match:
+                chain, clock, scan_in, length, scan_out = match.groups()
+                if chain != scan_in or chain != scan_out:
+                    fail(f"{level} chain {chain} is reported from scan_in[{scan_in}] to scan_out[{scan_out}]")
+                chains[int(chain)] = {"clock": clock, "length": int(length)}
+    wanted = chain_settings(level)
+    for chain, clock in wanted.items():
+        if chain not in chains:
+            fail(f"the stitching report of {level} has no line for chain {chain}")
+        if chains[chain]["clock"] != clock:
+            fail(f"{level} chain {chain} is on {chains[chain]['clock']}, the settings give {clock}")
+        print(f"scan-shift: {level} chain {chain} on {clock}, {chains[chain]['length']} flops in the report")
+    if set(chains) != set(wanted):
+        fail(f"{level} reports chains {sorted(chains)}, the settings give {sorted(wanted)}")
+    return chains
+
+
+def write_netlist(level, work, stage, block_views, timeout):
+    # the layout's DEF as a Verilog netlist, written by OpenROAD
+    script = os.path.join(work, "write_netlist.tcl")
+    with open(script, "w") as tcl:
+        tcl.write(f"read_lef {PLATFORM}/lef/asap7_tech_1x_201209.lef\n")
+        for tag in ("R", "L", "SL"):
+            tcl.write(f"read_lef {PLATFORM}/lef/asap7sc7p5t_28_{tag}_1x_220121a.lef\n")
+        tcl.write(f"read_lef {PLATFORM}/lef/fakeram_256x128.lef\n")
+        for view in block_views:
+            tcl.write(f"read_lef {view}\n")
+        tcl.write(f"read_def {work}/{stage}.def\n")
+        tcl.write(f"write_verilog {work}/{stage}.v\n")
+    if os.path.exists(f"{work}/{stage}.v"):
+        os.remove(f"{work}/{stage}.v")
+    command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", script]
+    code = run("OpenROAD to write the netlist", command, os.path.join(work, "write_netlist.log"), timeout)
+    if code != 0 or not os.path.exists(f"{work}/{stage}.v"):
+        fail(f"OpenROAD wrote no netlist of {level} (log {work}/write_netlist.log)")
+    return f"{work}/{stage}.v"
+
+
+def ports_of(netlist, module):
+    # ports of the module from its declarations
+    ports = []
+    inside = False
+    with open(netlist) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["module"]:
+                inside = words[1].split("(")[0] == module
+            elif inside and words[:1] == ["endmodule"]:
+                break
+            elif inside and words and words[0] in ("input", "output"):
+                match = re.match(r"\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", line)
+                if not match:
+                    fail(f"unparsed port line in {netlist}: {line.strip()}")
+                direction, high, low, name = match.groups()
+                width = int(high) - int(low) + 1 if high is not None else 0
+                ports.append((direction, name, width))
+    if not ports:
+        fail(f"no ports of {module} in {netlist}")
+    return ports
+
+
+def cell_models(out):
+    # the kit's models, with copies renamed for the low and super-low threshold cells
+    folder = os.path.join(out, "cells")
+    os.makedirs(folder, exist_ok=True)
+    files = []
+    source_folder = os.path.join(PLATFORM, "verilog", "stdcell")
+    groups = [f"asap7sc7p5t_{group}.v" for group in CELL_GROUPS] + ["empty.v"]
+    for name in groups:
+        path = os.path.join(source_folder, name)
+        if not os.path.exists(path):
+            fail(f"the kit has no cell model {path}")
+        text = open(path).read()
+        for tag in ("R", "L", "SL"):
+            target = os.path.join(folder, f"{tag}_{name}")
+            with open(target, "w") as copy:
+                copy.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{tag}", text))
+            files.append(target)
+    return files
+
+
+def write_level(path, level, ports, chains, patterns):
+    # ports, instance, clocks and chains of the level, for tests/scan_shift_tb.sv
+    names = {name for _, name, _ in ports}
+    for needed in ("scan_en", "scan_in", "scan_out"):
+        if needed not in names:
+            fail(f"{level} has no port {needed}")
+    width = next(width for _, name, width in ports if name == "scan_in")
+    order = sorted(chains)
+    if width <= order[-1]:
+        fail(f"{level} has {width} scan inputs, fewer than chain {order[-1]} needs")
+    clocks = [name for direction, name, _ in ports if direction == "input" and name in ("clk", "ring_clk")]
+    lines = [
+        "// Level under test, written by scripts/check_scan_shift.py",
+        f"localparam string LEVEL = \"{level}\";",
+        f"localparam int PATTERN_BITS = {patterns};",
+        f"localparam int CHAINS = {len(order)};",
+        f"localparam int CHAIN [CHAINS] = '{{{', '.join(str(chain) for chain in order)}}};",
+        f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(chains[chain]['length']) for chain in order)}}};",
+        f"localparam int LONGEST = {max(chains[chain]['length'] for chain in order)};",
+        "",
+    ]
+
+    # hold every input, with the resets released and scan_en high
+    for direction, name, port_width in ports:
+        vector = f"[{port_width - 1}:0] " if port_width else ""
+        if direction == "output":
+            lines.append(f"wire {vector}{name};")
+        elif name in clocks:
+            lines.append(f"logic {name} = 1'b0;")
+        elif name == "scan_en" or name.endswith("rst_n"):
+            lines.append(f"logic {vector}{name} = '1;")
+        else:
+            lines.append(f"logic {vector}{name} = '0;")
+    lines += ["", f"{level} dut ("]
+    lines.append(",\n".join(f"  .{name}({name})" for _, name, _ in ports))
+    lines += [");", ""]
+    for clock in clocks:
+        lines.append(f"always #(PERIOD_NS / 2.0) {clock} = ~{clock};")
+    with open(path, "w") as include:
+        include.write("\n".join(lines) + "\n")
+    return max(chains[chain]["length"] for chain in order) + patterns
+
+
+def check_level(level, args, models, reports):
+    work = os.path.join(args.out, level)
+    chains = {chain: dict(entry, source=f"{level} chain {chain}") for chain, entry in reports[level].items()}
+    netlists = [reports[level + ":netlist"]]
+
+    # the partitions' own chains continue the top's chains 2 to 11
+    if level == "cep_top":
+        for chain, partition, partition_chain in PARTITION_CHAINS:
+            if partition_chain not in reports[partition]:
+                fail(f"the report of {partition} has no chain {partition_chain}")
+            entry = reports[partition][partition_chain]
+            chains[chain] = {"clock": entry["clock"], "length": entry["length"],
+                             "source": f"{partition} chain {partition_chain}"}
+        netlists += [reports[partition + ":netlist"] for partition in PARTITIONS]
+    for chain in sorted(chains):
+        print(f"scan-shift: {level} chain {chain} ({chains[chain]['source']}) expects {chains[chain]['length']} flops")
+
+    # bench and simulation
+    ports = ports_of(reports[level + ":netlist"], level)
+    include = os.path.join(work, "scan_level.svh")
+    edges = write_level(include, level, ports, chains, args.patterns)
+    print(f"scan-shift: wrote {include} for {edges} shift edges")
+    file_list = os.path.join(work, "files.f")
+    with open(file_list, "w") as listing:
+        listing.write(f"+incdir+{os.path.abspath(work)}\n")
+        sources = netlists + [os.path.abspath("tb/fakeram_256x128.v")] + models
+        sources.append(os.path.abspath("tests/scan_shift_tb.sv"))
+        listing.write("\n".join(sources) + "\n")
+    simulator = os.environ.get("SIM")
+    if not simulator:
+        fail("SIM names no simulator (make sets it from the tool layer)")
+    log = os.path.join(work, "simulation.log")
+    command = [simulator, "scan_shift_tb", file_list, str(args.threads)]
+    code = run("the simulator", command, log, args.timeout)
+    text = open(log).read()
+    for line in text.splitlines():
+        if line.startswith("scan-shift: ok") or line.startswith("scan-shift: FAIL") or "SCAN-SHIFT" in line:
+            print(f"  {line}")
+    judged = len(re.findall(r"^scan-shift: (ok|FAIL) chain", text, re.MULTILINE))
+    passed = code == 0 and text.rstrip().splitlines()[-1:] == ["SCAN-SHIFT PASS"] and judged == len(chains)
+    if not passed:
+        print(f"scan-shift: FAIL {level} (exit code {code}, {judged} of {len(chains)} chains judged, log {log})")
+    return passed
+
+
+def main():
+    os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+    build = os.environ.get("BUILD", "build")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the placed levels.")
+    parser.add_argument("levels", nargs="*", default=LEVELS)
+    parser.add_argument("--build", default=build)
+    parser.add_argument("--out", default=os.path.join(build, "checks", "scan"))
+    parser.add_argument("--stage", default="5_place", help="layout stage whose DEF is simulated, such as 9_final")
+    parser.add_argument("--patterns", type=int, default=128)
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--bad-input", action="store_true", help="check a broken copy of the engine, which must fail")
+    args = parser.parse_args()
+    if args.bad_input:
+        args.levels = ["cep_engine"]
+        if args.out == parser.get_default("out"):
+            args.out = os.path.join(build, "checks", "bad", "scan")
+    for level in args.levels:
+        if level not in LEVELS:
+            fail(f"unknown level {level}")
+    args.out = os.path.join(args.out, args.stage)
+
+    # copy and convert every level that a checked level needs
+    needed = []
+    for level in args.levels:
+        needed += [level] + (PARTITIONS if level == "cep_top" else [])
+    needed = [level for level in LEVELS if level in needed]
+    reports = {}
+    for level in needed:
+        work = os.path.join(args.out, level)
+        snapshot(args.build, level, work, args.stage)
+        if args.bad_input:
+            break_chains(work, args.stage)
+        reports[level] = stitched_chains(level, work)
+        views = [os.path.join(args.out, block, f"{block}.lef") for block in PARTITIONS] if level == "cep_top" else []
+        reports[level + ":netlist"] = os.path.abspath(write_netlist(level, work, args.stage, views, args.timeout))
+    models = [os.path.abspath(path) for path in cell_models(args.out)]
+
+    failed = [level for level in args.levels if not check_level(level, args, models, reports)]
+    if failed:
+        print(f"scan-shift: FAIL {len(failed)} of {len(args.levels)} levels: {' '.join(failed)}")
+        sys.exit(1)
+    print(f"scan-shift: every chain of {' '.join(args.levels)} shifts through its reported length")
+
+
+if __name__ == "__main__":
+    main()
