@@ -20,3 +20,10 @@ SIM_RUN = tools/simulate.sh
 
 # tool versions, for the run records
 TOOL_VERSIONS = { gatesyn --version; laypnr -version; poppy --version; eqcheck --version; } 2>&1
+
+# flat timing of the hierarchy: $(call FLAT_TIMING,log), which starts one single-thread session of the router for
+# each mode, corner and level, at most FLAT_JOBS at once
+FLAT_JOBS ?= 4
+FLAT_CPUS ?= 8-11
+FLAT_SESSION := taskset -c $(FLAT_CPUS) laypnr -no_splash -threads 1 -exit
+FLAT_TIMING = FLAT_SESSION="$(FLAT_SESSION)" FLAT_JOBS=$(FLAT_JOBS) BUILD=$(BUILD) $(FLAT_SESSION) -log $(1) scripts/check_flat_timing.tcl
