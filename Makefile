@@ -16,23 +16,45 @@ RTL_cep_top := $(call design_files,cep_top,$(wildcard rtl/*.sv))
 
 # partitions stand as black boxes with their placed views in the top
 BLOCKS_cep_top := $(PARTITIONS)
-VIEWS_cep_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib)
+VIEWS_cep_top := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_slow.lib $(BUILD)/$(block)/$(block)_fast.lib)
 
 # stage scripts
-FLOW_COMMON := flow/common.tcl flow/report.tcl
+FLOW_COMMON := flow/common.tcl flow/report.tcl tools/layout_hooks.tcl
 STAGE_SCRIPTS_2_floorplan := flow/floorplan.tcl flow/scan_swap.tcl
 STAGE_SCRIPTS_3_pdn := flow/pdn.tcl $(wildcard flow/grid_*.tcl)
 STAGE_SCRIPTS_4_gplace := flow/global_place.tcl flow/scan_stitch.tcl
 STAGE_SCRIPTS_5_place := flow/place.tcl
+STAGE_SCRIPTS_6_cts := flow/cts.tcl
+STAGE_SCRIPTS_7_groute := flow/global_route.tcl
+STAGE_SCRIPTS_8_route := flow/detail_route.tcl
+STAGE_SCRIPTS_8_eco := flow/eco.tcl
+STAGE_SCRIPTS_9_final := flow/final.tcl
 STAGE_SCRIPT_2_floorplan := flow/floorplan.tcl
 STAGE_SCRIPT_3_pdn := flow/pdn.tcl
 STAGE_SCRIPT_4_gplace := flow/global_place.tcl
 STAGE_SCRIPT_5_place := flow/place.tcl
-LAYOUT_STAGES := 2_floorplan 3_pdn 4_gplace 5_place
+STAGE_SCRIPT_6_cts := flow/cts.tcl
+STAGE_SCRIPT_7_groute := flow/global_route.tcl
+STAGE_SCRIPT_8_route := flow/detail_route.tcl
+STAGE_SCRIPT_8_eco := flow/eco.tcl
+STAGE_SCRIPT_9_final := flow/final.tcl
+LAYOUT_STAGES := 2_floorplan 3_pdn 4_gplace 5_place 6_cts 7_groute 8_route 8_eco 9_final
 PREVIOUS_2_floorplan := 1_synth.v
 PREVIOUS_3_pdn := 2_floorplan.odb
 PREVIOUS_4_gplace := 3_pdn.odb
 PREVIOUS_5_place := 4_gplace.odb
+PREVIOUS_6_cts := 5_place.odb
+PREVIOUS_7_groute := 6_cts.odb
+PREVIOUS_8_route := 7_groute.odb
+PREVIOUS_8_eco := 8_route.odb
+PREVIOUS_9_final := 8_eco.odb
+
+# stages from the clock tree on repair and report at the slow and the fast corner together
+STAGE_CORNERS_6_cts := slow fast
+STAGE_CORNERS_7_groute := slow fast
+STAGE_CORNERS_8_route := slow fast
+STAGE_CORNERS_8_eco := slow fast
+STAGE_CORNERS_9_final := slow fast
 
 # rewrite a stamp only when the sums of its inputs change, so that a new checkout with new dates rebuilds nothing
 define stamp
@@ -41,7 +63,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
-.PHONY: FORCE all synth floorplan place views ci-flow ci-floorplan clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-pdn $(level)-gplace $(level)-place)
+.PHONY: FORCE all synth floorplan place route gds views handoff signoff ci-flow ci-floorplan clean \
+  $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn gplace place cts groute route eco final gds views handoff signoff,$(level)-$(step)))
 
 # synthesis of one level
 define synth_rules
@@ -49,7 +72,7 @@ $(BUILD)/$(1)/1_synth.sha: FORCE $(if $(BLOCKS_$(1)),| $(VIEWS_$(1)))
 	$$(call stamp,$$(RTL_$(1)) sdc/$(1).sdc tools/synth.tcl $(VIEWS_$(1)))
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 	@echo "synthesis of $(1)"
-	BLACK_BOXES="$(BLOCKS_$(1))" BLOCK_LIBS="$(filter %.lib,$(VIEWS_$(1)))" THREADS=$(THREADS) \
+	BLACK_BOXES="$(BLOCKS_$(1))" BLOCK_LIBS="$(filter %_slow.lib,$(VIEWS_$(1)))" THREADS=$(THREADS) \
 	  $$(call SYNTH,$(1),$(BUILD)/$(1),sdc/$(1).sdc,$$(RTL_$(1))) 2>&1 | tee $(BUILD)/$(1)/1_synth.log
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 endef
@@ -60,27 +83,69 @@ $(BUILD)/$(1)/$(2).sha: FORCE | $(BUILD)/$(1)/$(PREVIOUS_$(2))
 	$$(call stamp,$(BUILD)/$(1)/$(PREVIOUS_$(2)) $(STAGE_SCRIPTS_$(2)) $(FLOW_COMMON) flow/$(1).tcl sdc/$(1).sdc $(VIEWS_$(1)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	@echo "$(2) of $(1)"
-	BLOCKS="$(BLOCKS_$(1))" BLOCK_DIR=$(BUILD) $$(call PNR,$(BUILD)/$(1),$(1),$(STAGE_SCRIPT_$(2)),$(BUILD)/$(1)/$(2).log)
+	BLOCKS="$(BLOCKS_$(1))" BLOCK_DIR=$(BUILD) CORNERS="$(STAGE_CORNERS_$(2))" \
+	  $$(call PNR,$(BUILD)/$(1),$(1),$(STAGE_SCRIPT_$(2)),$(BUILD)/$(1)/$(2).log)
 $(1)-$(word 2,$(subst _, ,$(2))): $(BUILD)/$(1)/$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# timing and abstract views of a placed partition, one corner a session
+# GDS of a routed level, with the drawn cells of the kit and of the partitions inside it
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+define gds_rules
+$(BUILD)/$(1)/9_final.gds: $(BUILD)/$(1)/9_final.odb flow/gds_merge.py $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/9_final.gds)
+	@echo "GDS of $(1)"
+	$(PIN) klayout -zz -r flow/gds_merge.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/9_final.def -rd out_file=$$@ \
+	  -rd lefs="$(KIT_LEFS) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef)" \
+	  -rd gds="$(KIT_GDS) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/9_final.gds)" 2>&1 | tee $(BUILD)/$(1)/gds.log
+$(1)-gds: $(BUILD)/$(1)/9_final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# timing and abstract views of a routed level, one corner a session
 CORNERS := slow typical fast
 define view_rules
-$(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/5_place.odb flow/views.tcl sdc/$(1).sdc
-	$$(foreach corner,$(CORNERS),CORNER=$$(corner) $$(call PNR,$(BUILD)/$(1),$(1),flow/views.tcl,$(BUILD)/$(1)/views_$$(corner).log) &&) true
+$(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) &: $(BUILD)/$(1)/9_final.odb flow/views.tcl sdc/$(1).sdc
+	$$(foreach corner,$(CORNERS),BLOCKS="$(BLOCKS_$(1))" BLOCK_DIR=$(BUILD) CORNER=$$(corner) \
+	  $$(call PNR,$(BUILD)/$(1),$(1),flow/views.tcl,$(BUILD)/$(1)/views_$$(corner).log) &&) true
 $(1)-views: $(BUILD)/$(1)/$(1).lef
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# hand-off views of a level
+HANDOFF := $(BUILD)/handoff
+define handoff_rules
+$(1)-handoff: $(BUILD)/$(1)/9_final.gds $(BUILD)/$(1)/$(1).lef
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/9_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/9_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/9_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp sdc/$(1).sdc $(HANDOFF)/$(1)/$(1).sdc
+	@echo "hand-off views of $(1) in $(HANDOFF)/$(1)"
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# sign-off of a level, the partitions before the top
+define signoff_rules
+$(1)-signoff: $(BUILD)/$(1)/9_final.gds $(if $(filter $(1),$(PARTITIONS)),,$(foreach block,$(PARTITIONS),$(block)-signoff))
+	signoff run signoff/$(1).toml -j $(THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
-views: $(foreach level,$(PARTITIONS),$(level)-views)
+views: $(foreach level,$(LEVELS),$(level)-views)
+route: $(foreach level,$(LEVELS),$(level)-final)
+gds: $(foreach level,$(LEVELS),$(level)-gds)
+handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+signoff: $(foreach level,$(LEVELS),$(level)-signoff)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
-all: place
+all: gds views
 
 # floorplan and scan targets of a placed level
 check-%: $(BUILD)/%/5_place.odb
@@ -98,6 +163,8 @@ ci-floorplan: $(BUILD)/cep_engine/5_place.odb
 	python3 scripts/check_floorplan.py cep_engine $(BUILD)/cep_engine/5_place.def
 
 clean:
-	rm -rf $(BUILD)/cep_engine $(BUILD)/cep_predicate $(BUILD)/cep_top
+	rm -rf $(BUILD)/cep_engine $(BUILD)/cep_predicate $(BUILD)/cep_top $(HANDOFF)
 
 include mk/ci.mk
+include mk/checks.mk
+include mk/flat.mk

@@ -1,18 +1,21 @@
 # Engine partition layout settings
 
 # outline
-# Synthesis gave 3,890 um2 of cells, 4,360 um2 with scan flops, and the four macros take 5,618 um2. At 52% that
-# needs 19,200 um2 of core, which at 2:1 is 1,814 sites by 726 rows (98.0 x 196.0 um), and with 0.54 um margins
-# a die of 99.0 x 197.1 um.
-set core_rows 726
-set core_sites 1814
+# Synthesis gave 3,386 um2 of cells, 3,853 um2 with scan flops, and the four macros take 5,618 um2. At 52% that
+# needs 18,214 um2 of core, which at no more than 2:1 is 1,768 sites by 706 rows (95.5 x 190.6 um), and with
+# 0.54 um margins a die of 96.6 x 191.7 um.
+set core_rows 706
+set core_sites 1768
 set core_margin 0.54
 set top_layer M6
 
 # macro columns
 # Bank 0 stands in the left column mirrored (MY), so its pins face east, and bank 1 in the right column as drawn,
 # with its pins facing west. Both columns hang from the top of the core, which leaves a strip under them for rows.
+# The lower macro of a column stands 0.96 um below the upper one, because each has a pin within 50 nm of its edge
+# (clk at the top, rd_out[0] at the bottom), and abutted the router could not reach them without a spacing fault.
 set macro_halo 2.0
+set macro_gap 0.96
 proc place_blocks {} {
   set core [ord::get_core_area]
   set macros {}
@@ -34,7 +37,7 @@ proc place_blocks {} {
     }
     # the placer snaps macros to a 48 nm grid, so round down to it to stay inside the core
     set upper [regexp {high} $name]
-    set y [expr {floor(($top - $height) / 0.048) * 0.048 - ($upper ? 0 : $height)}]
+    set y [expr {floor(($top - $height) / 0.048) * 0.048 - ($upper ? 0 : $height + $::macro_gap)}]
     if {$bank == 0} {
       set x [lindex $core 0]
       set orientation MY
@@ -82,3 +85,26 @@ set place_density 0.55
 # The fork and merge logic of the advance and merge stages gets a site of room on each side, so that the repeat
 # cap of the next revision finds space beside it.
 set padded_cells {u_advance.* u_merge.*}
+
+# clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of the tree, short. The skew bound leaves the
+# port registers well within the sign-off limit around their mean arrival.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# repair margins
+# The fakeram inputs need about 50 ps of hold at every corner, which the repair pads with buffers.
+set setup_margin 15
+set hold_margin 5
+
+# global routing
+# M2 carries most pin escapes between the rails, so it keeps half its tracks in hand.
+set route_adjustment 0.25
+set route_adjustment_m2 0.5
+
+# routed repair margins
+set routed_setup_margin 5
+set routed_hold_margin 3

@@ -10,25 +10,43 @@ foreach tag {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 
-# timing views of one corner, the slow one unless CORNER names another
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_*.lib]
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib.gz]] 0]
-  }
+# timing views of each corner, the slow one unless CORNERS or CORNER name others
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners slow
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc corner_option {name} {
+  expr {[llength $::corners] > 1 ? [list -corner $name] : {}}
+}
+set lib_dir $platform/lib/NLDM
+foreach name $corners {
+  set tag [dict get {slow SS typical TT fast FF} $name]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}[corner_option $name] [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}[corner_option $name] [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
+    }
+  }
+  read_liberty {*}[corner_option $name] $lib_dir/fakeram_256x128.lib
+}
 
 # hardened partitions at the top
 foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
   read_lef $::env(BLOCK_DIR)/$block/$block.lef
-  read_liberty $::env(BLOCK_DIR)/$block/${block}_$corner.lib
+  foreach name $corners {
+    read_liberty {*}[corner_option $name] $::env(BLOCK_DIR)/$block/${block}_$name.lib
+  }
 }
 
-# level settings
+# router hooks and level settings
+source tools/layout_hooks.tcl
 source flow/$design.tcl
 
 # load the previous stage

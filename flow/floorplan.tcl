@@ -9,7 +9,7 @@ read_constraints
 # die, core and rows
 initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_tracks_to_rows
 
 # macros and partitions
 place_blocks

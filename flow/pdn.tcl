@@ -17,4 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source flow/grid_$grid_kind.tcl
 pdngen
 
+# joins that the level's grid makes after it is built
+if {[llength [info procs finish_grid]] > 0} {
+  finish_grid
+}
+
 save_stage 3_pdn

@@ -5,6 +5,14 @@ read_constraints
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 pad_cells
 
+# port buffers
+# Every port that switches gets a buffer of its own, so that the cell behind a port is the same in every mode
+# and its load outside does not reach the logic.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+if {[info exists port_buffers_kept] && $port_buffers_kept} {
+  keep_port_buffers
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -23,6 +23,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr counts taps
     continue
   }
+  if {[string match FILLER* $name]} {
+    continue
+  }
   dict incr counts cells
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
     dict incr counts $vt

@@ -39,7 +39,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ingress [expr {$period * 785.0 / 1176}]
 set_input_delay {*}$outside -max $ingress $ingress_inputs
-set_input_delay {*}$outside -min 0 $ingress_inputs
+# The top's tree reaches this column's clock pin early against its own registers, and the top has no rows beside
+# the west pins for a hold buffer, so the ingress inputs keep 20 ps of hold in hand here.
+set_input_delay {*}$outside -min -20 $ingress_inputs
 set_output_delay {*}$outside -max $ingress $ingress_outputs
 set_output_delay {*}$outside -min 0 $ingress_outputs
 

@@ -5,8 +5,8 @@ design = "designs/cep_predicate.json"
 # The layout stages write the routed database and GDS under these names.
 [files]
 synth = "build/cep_predicate/1_synth.v"
-def = "build/cep_predicate/6_final.def"
-gds = "build/cep_predicate/6_final.gds"
+def = "build/cep_predicate/9_final.def"
+gds = "build/cep_predicate/9_final.gds"
 
 [[mode]]
 name = "func"
