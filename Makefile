@@ -142,7 +142,9 @@ views: $(foreach level,$(LEVELS),$(level)-views)
 route: $(foreach level,$(LEVELS),$(level)-final)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
 handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+# every level to GDS and its sign-off, then the own checks on the routed levels
 signoff: $(foreach level,$(LEVELS),$(level)-signoff)
+	$(MAKE) checks check-flat SCAN_STAGE=9_final
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 all: gds views
