@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan and the requirements
-alone. Each finding below gives the case that failed, its severity, what was
+alone. Rows L1 to L3 record changes that the layout runs forced on the plan.
+They come from the run records and have not yet been reviewed by readers
+outside the work. Each finding below gives the case that failed, its severity, what was
 changed, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument. A row whose cover does not exist yet says so.
 
@@ -74,14 +76,14 @@ changed, and the test or run that covers it. Bench runs are named by their
        never clocked in reset and keeps old values.
      - medium
      - The clock-gate wrapper opens while the register's reset is active.
-     - bench ``core_reset`` (table readback), four-state reset simulation
-       (not written yet)
+     - bench ``core_reset`` (table readback), four-state reset check
+       (``make check-reset-x``)
    * - R9
      - Two rows of engines leave a 26 um band, over the 12 um channel limit.
      - high
      - One row of four engines, the top's strip along the south edge, and the
        predicate column at the west edge.
-     - floorplan check of the top
+     - floorplan check of the top (``scripts/check_floorplan.py``, gaps)
    * - R10
      - A predicate outline of 3,675 um2 cannot hold its cells at 58%.
      - medium
@@ -139,3 +141,23 @@ changed, and the test or run that covers it. Bench runs are named by their
      - Both are left out. At reset every epoch bit is clear and every slot
        reads as empty.
      - bench ``core_reset``, ``epoch``
+   * - L1
+     - The top's strip of 18 um under the engine row. Every horizontal wire of
+       the top runs there, since only M7 may cross a partition, and global
+       routing overflowed by about 410,000 tracks.
+     - high
+     - The strip is 53.5 um high and the die 439.6 x 246.2 um. About 1,450
+       nets cross the strip under the second engine.
+     - run r14, routing and DRC of the top's sign-off
+   * - L2
+     - The engine at 22,300 cells does not fit 89 x 178 um at 52% starting
+       utilization.
+     - medium
+     - The engine is 96.6 x 191.7 um, still within 2:1.
+     - floorplan check (utilization, aspect ratio), runs r03 and r12
+   * - L3
+     - Eight run slots gave 25,500 engine cells against the planned 20,000.
+     - low
+     - ``RUN_SLOTS`` is 6, the count nearest the plan within the accepted 6 to
+       8.
+     - run r01 (cell counts at 6, 7 and 8)

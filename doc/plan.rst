@@ -219,31 +219,44 @@ Floorplan
      - Outline
      - Derivation
    * - ``cep_engine``
-     - 89 x 178 um
+     - 96.6 x 191.7 um
      - Four macros of 16.72 x 84 um stand in two columns of two. Their
-       5,618 um2 and about 20,000 cells of 0.13 um2 (2,600 um2) over 15,842 um2
-       give 52%. The columns are 16.72 um wide, so the central channel is 55 um.
+       5,618 um2 and about 22,300 cells (3,853 um2 with scan flops) over a
+       core of 95.5 x 190.6 um give 52%, and the core stays within 2:1. The
+       columns are 16.72 um wide, so the central channel is 62 um.
    * - ``cep_predicate``
-     - 21.5 x 200 um
-     - About 19,000 cells (2,470 um2) at 58% need 4,260 um2. A column as tall as
-       the die puts every ingress pin a few microns from its flop.
+     - 18.8 x 238.4 um
+     - About 14,500 cells (2,438 um2 with scan flops) at 58% need 4,204 um2.
+       A column nearly as tall as the top's core puts every ingress pin a few
+       microns from its flop.
    * - ``cep_top``
-     - 406 x 200 um
-     - The predicate column, a 6 um gap, four engines of 89 um with gaps of 6 um,
-       and margins. Below the engine row a strip of about 18 um holds the top's
-       own cells.
+     - 439.6 x 246.2 um
+     - A column of rows of 3.3 um for the event pins' buffers, the predicate
+       column, a 6 um gap, four engines of 96.6 um with gaps of 6 um, and 6 um
+       on the east for the match output. Below the engine row a strip of
+       53.5 um holds the top's own cells, and runs on 5.9 um under the
+       predicate column.
 
 Bank 0 stands in the engine's left column, mirrored so that its pins face east,
 and bank 1 in the right column with its pins facing west. All four macros' pins
 thus face the channel that holds the logic, and the engine's ports lie on its
-south edge at the channel's mouth. Each engine's queue and record FIFO stand in
-the strip below its port mouth. The hash and dispatch sit at the strip's west
-end next to the predicate column's vector outputs, and the record merge tree and
-the match register at its east end. The ring stop stands near the ring pins on
+south edge at the channel's mouth. The lower macro of each column stands 0.96 um
+below the upper one, because both have a pin at their facing edges that the
+router cannot reach cleanly when they abut. Each engine's queue and record FIFO
+stand in the strip below its port mouth. The hash and dispatch take the vector
+from the predicate column at the strip's west end and feed all four queues, so
+the placer draws them toward the middle engines. The record merge tree and the
+match register stand at the east end, and the ring stop near the ring pins on
 the south edge.
 
 The partitions route on M1 to M6. The top routes on M1 to M7 and only on M7
-over the partitions.
+over the partitions. Every horizontal wire of the top therefore runs in the
+strip, and the strip's height is set by them, not by its cells: about 1,450
+nets cross it under the second engine, and a strip of 53.5 um offers some 2,100
+horizontal tracks on M2, M4 and M6. Above the strip the top has rows only in
+the west column, which joins the strip's supply under the predicate column. The
+top's M7 straps run on over every partition, and vias join them to the
+partition's M6 supply pins wherever they cross.
 
 Timing budgets
 --------------
@@ -284,3 +297,34 @@ read as zero in this revision. A run whose count has reached a nonzero cap no
 longer forks. The fork logic lies in the advance and merge stages next to the
 macros, and is placed with density headroom. The ``CONTROL`` register's clock
 gate has room for eight more flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit cd932cf, the last commit that changed
+``rtl/``. From here on an RTL change needs a reason from a report, a review or
+a failing test, and its run record names it. The outlines at freeze are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization at floorplan
+     - Utilization routed
+   * - ``cep_engine``
+     - 96.552 x 191.700
+     - 95.472 x 190.620
+     - 52%
+     - 55.1%
+   * - ``cep_predicate``
+     - 18.792 x 238.410
+     - 17.712 x 237.330
+     - 58%
+     - 68.7%
+   * - ``cep_top``
+     - 439.560 x 246.240
+     - 438.480 x 245.160
+     - (partitions as blocks)
+     - 77.4% with the partitions

@@ -1,14 +1,19 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is the
-slow corner (SS, 0.63 V, 100 C) after repair and detailed placement, with scan
-flops, clock gates, 5% derates (10% on the macros), 35 ps of setup and 10 ps of
-hold uncertainty, and ideal clocks. Hold is shown for reference only before the
-clock tree. Overflow is the global placer's final density overflow. Area is the
-placed cell area with macros (at the top, with the partitions). Cells are the
-placed standard cells without taps, or the synthesized cells where the run
-stopped at synthesis.
+Each run that decided something has a record beside this table. Up to r11,
+timing is the slow corner (SS, 0.63 V, 100 C) after repair and detailed
+placement, with scan flops, clock gates, 5% derates (10% on the macros), 35 ps
+of setup and 10 ps of hold uncertainty, and ideal clocks, and hold is shown for
+reference only. Overflow is then the global placer's final density overflow.
+From r12 on, timing is the worst of the slow and the fast corner with the clock
+trees built, on the router's own extraction, or sign-off's where the stage is a
+sign-off run. Overflow is then the global router's overflow in tracks, against
+the capacity that it keeps after its reserve, and DRC the router's markers
+after detailed routing. Area is the placed cell area with macros and taps (at
+the top, with the partitions). Cells are the placed standard cells without taps
+and fill, or the synthesized cells where the run stopped at synthesis. Figures
+on the SRAM paths rest on the typical-only macro model and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +198,243 @@ stopped at synthesis.
      - not routed
      - 87,909
      - 33,648
+   * - `r12 <r12_engine_six_slots_routed.rst>`_
+     - ``cep_engine``
+     - routed, macros abutted
+     - +0.069
+     - 0
+     - +0.005
+     - 0
+     - 2
+     - 9,978
+     - 25,993
+   * - `r12 <r12_engine_six_slots_routed.rst>`_
+     - ``cep_engine``
+     - routed, 0.96 um macro gap
+     - +0.069
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 9,978
+     - 25,993
+   * - `r13 <r13_engine_first_signoff.rst>`_
+     - ``cep_engine``
+     - sign-off: FAIL (structure, electrical, equiv, rtl, gatesim, power)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r13 <r13_engine_first_signoff.rst>`_
+     - ``cep_engine``
+     - routed, port buffers, ungated SRAM clocks
+     - +0.109
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 10,030
+     - 26,136
+   * - `r14 <r14_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 18.9 um, stopped
+     - +0.110
+     - 0
+     - 
+     - 409,669
+     - not routed
+     - 
+     - 
+   * - `r14 <r14_top_strip.rst>`_
+     - ``cep_top``
+     - global route, buffers on west pins, stopped
+     - -0.316
+     - -62.070
+     - 
+     - 28,559
+     - not routed
+     - 
+     - 
+   * - `r14 <r14_top_strip.rst>`_
+     - ``cep_top``
+     - routed, strip 38.3 um
+     - +0.053
+     - 0
+     - +0.006
+     - 5,430
+     - 0
+     - 
+     - 41,319
+   * - `r14 <r14_top_strip.rst>`_
+     - ``cep_top``
+     - routed, noise cures off
+     - +0.056
+     - 0
+     - +0.006
+     - 5,430
+     - 0
+     - 
+     - 
+   * - `r14 <r14_top_strip.rst>`_
+     - ``cep_top``
+     - routed, density 0.45
+     - +0.049
+     - 0
+     - +0.003
+     - 3,081
+     - 0
+     - 
+     - 
+   * - `r14 <r14_top_strip.rst>`_
+     - ``cep_top``
+     - routed, strip 47.0 um
+     - +0.083
+     - 0
+     - -0.001
+     - 560
+     - 0
+     - 
+     - 
+   * - `r15 <r15_predicate_routed.rst>`_
+     - ``cep_predicate``
+     - routed, column 847 x 341
+     - +0.056
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 
+     - 
+   * - `r15 <r15_predicate_routed.rst>`_
+     - ``cep_predicate``
+     - routed, column 879 x 328, ingress hold
+     - +0.040
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 2,837
+     - 18,525
+   * - `r15 <r15_predicate_routed.rst>`_
+     - ``cep_top``
+     - routed, on that column
+     - +0.065
+     - 0
+     - +0.005
+     - 2,722
+     - 0
+     - 83,554
+     - 31,355
+   * - `r16 <r16_signoff.rst>`_
+     - ``cep_engine``
+     - sign-off: FAIL (record only), then PASS with ``--record``
+     - +0.114
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 10,030
+     - 
+   * - `r17 <r17_top_port_buffers.rst>`_
+     - ``cep_top``
+     - sign-off of timing and electrical only: FAIL (port buffers)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r17 <r17_top_port_buffers.rst>`_
+     - ``cep_top``
+     - routed, west column, every port buffered
+     - +0.052
+     - 0
+     - +0.005
+     - 8,381
+     - 0
+     - 
+     - 
+   * - `r18 <r18_predicate_hold_eco.rst>`_
+     - ``cep_predicate``
+     - sign-off: FAIL (hold)
+     - +0.051
+     - 0
+     - -0.002
+     - 0
+     - 0
+     - 
+     - 
+   * - `r18 <r18_predicate_hold_eco.rst>`_
+     - ``cep_predicate``
+     - hold ECO at 10 ps
+     - +0.039
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 
+     - 
+   * - `r18 <r18_predicate_hold_eco.rst>`_
+     - ``cep_predicate``
+     - hold ECO at 15 ps
+     - +0.032
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 
+     - 
+   * - `r18 <r18_predicate_hold_eco.rst>`_
+     - ``cep_predicate``
+     - sign-off: PASS
+     - +0.049
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 2,886
+     - 
+   * - `r19 <r19_top_grid.rst>`_
+     - ``cep_top``
+     - sign-off: FAIL (structure, crossings, grid, macros)
+     - +0.061
+     - 0
+     - +0.005
+     - 257
+     - 0
+     - 83,572
+     - 30,980
+   * - `r19 <r19_top_grid.rst>`_
+     - ``cep_top``
+     - routed, grid in one piece, strip 53.5 um
+     - +0.064
+     - 0
+     - +0.005
+     - 142
+     - 0
+     - 83,156
+     - 27,968
+   * - `r20 <r20_top_signoff.rst>`_
+     - ``cep_top``
+     - sign-off: FAIL (port buffer of match_tready)
+     - +0.063
+     - 0
+     - +0.006
+     - 142
+     - 0
+     - 83,156
+     - 27,968
+   * - `r20 <r20_top_signoff.rst>`_
+     - ``cep_top``
+     - routed, port buffers kept; timing, grid, routing and electrical sign-off pass
+     - +0.066
+     - 0
+     - +0.005
+     - 122
+     - 0
+     - 83,157
+     - 27,971
