@@ -1,0 +1,91 @@
+# Wompoo-CEP complex-event pattern matcher
+
+The block matches per-key event sequences for one stream shard of the offload
+card. It takes one 256-bit event per clock at 850 MHz, reduces each event to a
+16-bit vector of programmable predicates, runs a 16-state table-driven
+automaton with Kleene closure over a stack of runs for each key, and sends a
+128-bit record for every accepted pattern. It is built in ASAP7 as the top
+`cep_top`, the predicate partition `cep_predicate` and four instances of the
+engine partition `cep_engine`, each with four `fakeram_256x128` macros.
+
+![The routed top: predicate column at the west edge, four engines in a row above the top's strip](runs/cep_top.png)
+
+## Status
+
+Revision A (base) is routed to GDS at every level. `cep_engine` and
+`cep_predicate` give SIGNOFF PASS. The top's last whole sign-off run (r19 in
+`runs/`) passed every check but one: `match_tready` had lost its port buffer
+to setup repair. The rebuilt top keeps every port buffer, and the nine check
+groups that the change can move pass on it (r20). Its whole run on the rebuilt
+layout had not finished when these figures were taken, so the top is not yet
+signed off. The project's own checks (four-state reset, scan shift through
+every chain, flat timing of the hierarchy, SLVT share, floorplan and scan
+targets) pass. Every figure on an SRAM path rests on the macro's typical-only
+timing view and is an estimate. `signoff/pending` lists the open revision B.
+
+Open: the whole sign-off of the rebuilt top, the revision B ECO (the repeat
+cap), and a review of the plan changes L1 to L3 in `doc/design_review.rst`
+(the taller strip, the larger engine, six run slots).
+
+## Targets and measured results
+
+Figures come from the sign-off runs r16 (engine), r18 (predicate) and r19 and
+r20 (top) recorded in `runs/`, on the layouts that the scripts of commit
+6cc52ca build, with the RTL of commit cd932cf, and from the own checks run on
+the same layouts.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.114 ns, predicate +0.049 ns, top +0.066 ns, flat hierarchy +0.032 ns |
+| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0045 ns, predicate +0.0067 ns, top +0.0054 ns, flat +0.0020 ns |
+| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level |
+| Event ingress | 765 ps outside | met: worst top path from `evt_tvalid`, +0.063 ns (r19) |
+| Match output | 530 ps outside | met within the top's slack; port buffer kept (r20) |
+| Ring ports | 4.0 ns outside | met within the top's slack |
+| SLVT share | at most 32% of cells | engine 1.0%, predicate 0.9%, top 0.0% |
+| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.1% and 68.7% routed) |
+| Channels between partitions | at most 12 um | 6 um |
+| Routing layers | M1-M6 partitions, M1-M7 top | as required |
+| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.22%, predicate 0.20%, top 0.58% |
+| Latency, accepted event to record | at most 16 cycles | 15 |
+| Sustained events | 1000 per 1000 cycles | 1000 |
+| One hot key | 500 per 1000 cycles | 515 |
+| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) |
+| Size | about 111,000 cells | 127,875 synthesized cells at all levels |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) |
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+self-test, the sign-off command's lock, design, bench and mutant checks of
+every level, the engine through placement with its flow checks and the
+equivalence check, the floorplan and scan check, and early sign-off of every
+level.
+
+| Command | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, power grid and placement of every level |
+| `make signoff` | every level to GDS, the hand-off views, the sign-off command and the own checks |
+| `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
+| `make check-bad-inputs` | each own check once on a bad input, which it must fail |
+| `python3 -m unittest model/test_model.py` | the reference model's self-test |
+
+Results go to `build/`, which is never committed. Make a link from `build` to
+a folder of your own under `/var/cache` before the first run if you want the
+results kept.
+
+The project needs the `signoff` command (the project's sign-off), the
+synthesis, place-and-route, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst), OpenROAD, Verilator, KLayout, Python 3
+and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the plan (`plan.rst`), the interface guide (`interface.rst`), the design review (`design_review.rst`) |
+| `rtl/` | the RTL, one module per file |
+| `tb/`, `tests/` | the top-level testbench, its case files and the own checks' benches |
+| `model/` | the reference model and the case generator |
+| `sdc/`, `flow/` | constraints by level and mode, and the layout stages |
+| `signoff/` | the sign-off configurations, the specification's limits and the open items |
+| `runs/` | the run table, run records, report excerpts and layout pictures |
+| `tools/` | everything that names a particular tool |
