@@ -75,3 +75,18 @@ the engine and 235 ps in the predicate column, because the tree delays them by
 the partitions' own insertion delay so that they meet the partitions' registers.
 A whole sign-off of the rebuilt top has not been run yet, because its DRC alone
 takes about 50 minutes.
+
+Whole run of the rebuilt top
+----------------------------
+
+The whole sign-off of the rebuilt top, with ``--record``, then passed every
+check:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 3452 s
+   figures: ... power_mw=132.8 period_ns=1.176 setup_slack_ns=0.065804 hold_slack_ns=0.005407
+   SIGNOFF PASS cep_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -35,16 +35,16 @@ cep_top,bench_engine_events_per_kcycle,823
 cep_top,bench_events_per_kcycle,1000
 cep_top,bench_hot_events_per_kcycle,515
 cep_top,bench_latency,15
-cep_top,cell_area_um2,4529.28
+cep_top,cell_area_um2,4529.99
 cep_top,core_area_um2,107498
 cep_top,die_area_um2,108237
 cep_top,excepted_endpoints,492
 cep_top,exceptions,5
-cep_top,hold_slack_ns,0.005742
+cep_top,hold_slack_ns,0.005407
 cep_top,max_delays_ns,1.176
 cep_top,period_ns,1.176
-cep_top,power_mw,132.797
-cep_top,setup_slack_ns,0.063248
+cep_top,power_mw,132.799
+cep_top,setup_slack_ns,0.065804
 cep_top,synth_cells,24144
 cep_top,timed_endpoints,30038
-cep_top,wire_length_um,404566
+cep_top,wire_length_um,404596

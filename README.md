@@ -12,25 +12,22 @@ engine partition `cep_engine`, each with four `fakeram_256x128` macros.
 
 ## Status
 
-Revision A (base) is routed to GDS at every level. `cep_engine` and
-`cep_predicate` give SIGNOFF PASS. The top's last whole sign-off run (r19 in
-`runs/`) passed every check but one: `match_tready` had lost its port buffer
-to setup repair. The rebuilt top keeps every port buffer, and the nine check
-groups that the change can move pass on it (r20). Its whole run on the rebuilt
-layout had not finished when these figures were taken, so the top is not yet
-signed off. The project's own checks (four-state reset, scan shift through
-every chain, flat timing of the hierarchy, SLVT share, floorplan and scan
-targets) pass. Every figure on an SRAM path rests on the macro's typical-only
-timing view and is an estimate. `signoff/pending` lists the open revision B.
+Revision A (base) is routed to GDS and signed off at every level:
+`cep_engine`, `cep_predicate` and `cep_top` each give SIGNOFF PASS (runs r16,
+r18 and r20 in `runs/`). The project's own checks (four-state reset, scan
+shift through every chain, flat timing of the hierarchy, SLVT share, IR split,
+floorplan and scan targets) pass. Every figure on an SRAM path rests on the
+macro's typical-only timing view and is an estimate.
 
-Open: the whole sign-off of the rebuilt top, the revision B ECO (the repeat
-cap), and a review of the plan changes L1 to L3 in `doc/design_review.rst`
-(the taller strip, the larger engine, six run slots).
+Open: revision B, the repeat-cap ECO (listed in `signoff/pending`), and a
+review of the plan changes L1 to L3 in `doc/design_review.rst` (the taller
+strip, the larger engine, six run slots). `make signoff` has not yet been run
+end to end from a clean checkout.
 
 ## Targets and measured results
 
-Figures come from the sign-off runs r16 (engine), r18 (predicate) and r19 and
-r20 (top) recorded in `runs/`, on the layouts that the scripts of commit
+Figures come from the sign-off runs r16 (engine), r18 (predicate) and r20
+(top) recorded in `runs/`, on the layouts that the scripts of commit
 6cc52ca build, with the RTL of commit cd932cf, and from the own checks run on
 the same layouts.
 
@@ -39,8 +36,8 @@ the same layouts.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.114 ns, predicate +0.049 ns, top +0.066 ns, flat hierarchy +0.032 ns |
 | Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0045 ns, predicate +0.0067 ns, top +0.0054 ns, flat +0.0020 ns |
 | Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level |
-| Event ingress | 765 ps outside | met: worst top path from `evt_tvalid`, +0.063 ns (r19) |
-| Match output | 530 ps outside | met within the top's slack; port buffer kept (r20) |
+| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.066 ns |
+| Match output | 530 ps outside | met within the top's slack |
 | Ring ports | 4.0 ns outside | met within the top's slack |
 | SLVT share | at most 32% of cells | engine 1.0%, predicate 0.9%, top 0.0% |
 | Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.1% and 68.7% routed) |
