@@ -132,7 +132,7 @@ changed, and the test or run that covers it. Bench runs are named by their
      - ``ring_rst_n`` must be released synchronously to ``ring_clk``. It has
        an input delay, so recovery and removal are timed at every flop of the
        input register.
-     - recovery and removal slack at sign-off (not run yet)
+     - recovery and removal slack in the top's sign-off (run r20)
    * - N7
      - With the epoch rule in place, the plan's sweep of every slot and the
        256-cycle clearing walk after reset change no outcome but cost issue
