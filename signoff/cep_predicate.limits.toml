@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze: 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4481

@@ -75,3 +75,8 @@ min = 500
 [[goal]]
 figure = "bench_max_latency"
 max = 16
+
+# Outline at RTL freeze: the partitions' outlines, gaps of at most 12 um and the top's strip
+[[goal]]
+figure = "die_area_um2"
+max = 108240
