@@ -7,6 +7,10 @@ AXI4-Stream master. Software sets it up over the card's register ring. This
 guide gives what you see at the ports and in the registers of ``cep_top`` and
 of its two partitions, ``cep_predicate`` and ``cep_engine``.
 
+The block is delivered in two revisions. Revision B adds a repeat cap to each
+engine, held in bits 31:24 of its ``CONTROL`` register, and is revision A in
+every other respect. Text that names no revision holds for both.
+
 Clocks and resets
 -----------------
 
@@ -37,7 +41,9 @@ The two resets act alone.
 
 A core reset (``rst_n`` low) drops every event and record in flight, empties
 every queue and the write buffers, clears the tables, predicate units and
-counters to zero, and marks every stored stack empty. ``evt_tready`` and
+counters to zero, and marks every stored stack empty. In revision B it also
+clears every repeat cap, so that after a core reset every register bit of
+revision B reads as zero and no run is capped. ``evt_tready`` and
 ``match_tvalid`` fall as soon as ``rst_n`` falls. ``evt_tready`` rises again
 no earlier than four ``clk`` cycles after ``rst_n`` rises. The ring stop keeps
 working through a core reset, and answers every access that arrives during it
@@ -313,8 +319,9 @@ test is enabled and every enabled test passes. With no test enabled it is 0.
    * - 0x21
      - ``CONTROL``
      - RW
-     - bits 14:0, time window (0 to 32,767). Bits 31:24 are reserved and
-       read as zero.
+     - bits 14:0, time window (0 to 32,767). Bits 31:24, repeat cap in
+       revision B (0 means no cap). In revision A bits 31:24 read as zero
+       and ignore writes.
    * - 0x30
      - ``EVENTS``
      - RO
@@ -361,6 +368,12 @@ then reads the stack of the event's slot.
    state 0 is never stored. The arrival in ``s`` itself (the repeat) has
    count + 1, saturating at 255. Every other arrival has count 0. All keep
    the run's start.
+
+   In revision B, a run whose count is at least a nonzero cap makes no
+   repeat. Its arrivals in other states are made as above, and a run that is
+   left with no arrival is kept as it is (rule 3), with its count. This
+   removes only the fork, so a capped run can still leave its state and
+   complete the pattern.
 5. A new run arrives in every state ``j`` of ``T[0] & E``, with start
    ``t[15:0]`` and count 0.
 6. Merge. In each state, the arrivals and the kept run (at most one) merge.
@@ -377,6 +390,15 @@ then reads the stack of the event's slot.
 
 The stack is written back with key ``k`` after every event, also when it is
 empty.
+
+Repeat cap. A count never passes a cap of 1 to 255 by repeats. A cap that is
+lowered below a run's count stops that run at its next event, because the
+test is count >= cap. A cap of 255 stops a run at the saturated count, while
+with no cap a run at 255 goes on repeating with count 255. For example, with a
+cap of 5 and a pattern whose only state 1 repeats on every event of one key,
+the run stops at count 5 and is kept in state 1. Each later event of the key
+then starts a new run in state 1, which loses the merge to the older kept run
+but gives the record, with the event's start and count 0.
 
 Epoch rule. Ages are taken modulo 65,536, so a run must never reach that age
 unseen. Each engine divides time into halves of 32,768 (``t[31:15]``) and
@@ -410,6 +432,13 @@ Conflicts and ordering
        or the new value of that register. Events that enter after the answer
        use the new value. To change a pattern atomically, stop the traffic
        first.
+   * - A ``CONTROL`` write while events run
+     - The window and, in revision B, the cap each change at a boundary
+       between two events of the engine. An event in the pipeline while the
+       write lands uses the old or the new window and the old or the new cap,
+       one cap for all its runs, and may take the two fields from different
+       sides of the write. Events that enter after the answer use the new
+       values. A write to 0x621 reaches each engine at its own boundary.
    * - Records of several engines
      - Merged round-robin. The order between engines is free.
    * - More survivors than run slots
@@ -529,4 +558,7 @@ combinational path crosses a partition boundary. Both partitions are clocked by
        with 4 credits.
 
 The configuration bus carries one access at a time. The top's configuration
-master drives ``cfg_valid`` for one cycle and waits for ``cfg_rvalid``.
+master drives ``cfg_valid`` for one cycle and waits for ``cfg_rvalid``. It
+changes ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` only when it starts an
+access, so they hold from ``cfg_valid`` until ``cfg_rvalid``, and they keep
+the last access's values while the bus is idle and during a core reset.
