@@ -170,3 +170,4 @@ clean:
 include mk/ci.mk
 include mk/checks.mk
 include mk/flat.mk
+include mk/revb.mk
