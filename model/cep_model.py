@@ -110,8 +110,10 @@ class Candidate:
 
 
 class Engine:
-    def __init__(self, number):
+    def __init__(self, number, repeat_cap=False):
+        # repeat_cap=True gives revision B, whose CONTROL bits 31:24 hold the cap
         self.number = number
+        self.repeat_cap = repeat_cap
         self.reset()
 
     def reset(self):
@@ -128,6 +130,10 @@ class Engine:
     @property
     def window(self):
         return self.control & 0x7FFF
+
+    @property
+    def cap(self):
+        return (self.control >> 24) & 0xFF
 
     # registers
 
@@ -150,7 +156,7 @@ class Engine:
         elif offset == 0x20:
             self.accept = data & 0xFFFE
         elif offset == 0x21:
-            self.control = data & 0x7FFF
+            self.control = data & (0xFF007FFF if self.repeat_cap else 0x7FFF)
         elif offset in (0x30, 0x31, 0x32, 0x33):
             pass
         else:
@@ -200,6 +206,9 @@ class Engine:
         kept = {}
         for run_slot, run, age in live:
             targets = self.transitions[run.state] & enabled
+            # a run at a nonzero cap makes no repeat
+            if self.cap and run.count >= self.cap:
+                targets &= ~(1 << run.state)
             if targets == 0:
                 kept[run.state] = Candidate(age, run_slot, run.start, run.count, False)
                 continue
@@ -244,10 +253,10 @@ class Engine:
 
 
 class Block:
-    def __init__(self, merge_kept=True):
+    def __init__(self, merge_kept=True, repeat_cap=False):
         # merge_kept=False is a deliberately wrong variant for the self-test
         self.merge_kept = merge_kept
-        self.engines = [Engine(e) for e in range(ENGINES)]
+        self.engines = [Engine(e, repeat_cap) for e in range(ENGINES)]
         self.units = [PredicateUnit() for _ in range(PREDICATES)]
         self.events = 0
         self.records = 0

@@ -69,10 +69,10 @@ def key_in(engine, slot, salt):
 
 
 class Case:
-    def __init__(self, name, seed=1):
+    def __init__(self, name, seed=1, repeat_cap=False):
         self.name = name
         self.random = random.Random(seed)
-        self.model = Block()
+        self.model = Block(repeat_cap=repeat_cap)
         self.lines = []
         self.segment = 0
         self.event_count = 0
@@ -187,6 +187,19 @@ class Case:
         self.sync()
         self.put(RESET_OFF, 8)
         self.expect(self.model.event(key, time, attributes))
+
+    def short_reset(self, key, time, attributes=(0,) * 6, hold=4):
+        """Reset for hold cycles with no ring access near it, while offering an event taken after it."""
+        attributes = tuple(attributes) + (0,) * (6 - len(attributes))
+        self.sync()
+        self.offer(RESET_ON, key, time, attributes, 0)
+        self.model.reset()
+        self.segment += 1
+        self.segment_records = 0
+        self.put(RESET_OFF, hold)
+        self.expect(self.model.event(key, time, attributes))
+        self.drain()
+        self.sync()
 
     # configuration
 
@@ -337,6 +350,11 @@ def workload():
 
 def hot_key():
     case = Case("hot_key", 12)
+    hot_key_phases(case)
+    case.write()
+
+
+def hot_key_phases(case):
     hot = 0x1234ABCD
     case.unit(0, 0, mask=0xFFFFFFFF, value=hot)
     case.tables(ps={0: [1]}, transitions={0: [1], 1: [1]}, accept=[1], window=32767)
@@ -346,7 +364,6 @@ def hot_key():
         case.event(hot, 5000 + n)
     case.put(WINDOW, WINDOW_HOT)
     case.finish_phase()
-    case.write()
 
 
 # 3. isolated events, latency from acceptance to record
@@ -395,6 +412,11 @@ def two_step_tables(case, window=5000):
 
 def core_reset():
     case = Case("core_reset", 14)
+    core_reset_phases(case)
+    case.write()
+
+
+def core_reset_phases(case):
     fill_registers(case, broadcast=True)
     two_step_tables(case)
     if case.ring_count % 2 == 0:
@@ -420,7 +442,6 @@ def core_reset():
     case.sync()
     time = mixed_traffic(case, 400, time, keys + [first])
     case.finish_phase()
-    case.write()
 
 
 # 5. ring reset in mid-access, traffic running
@@ -919,6 +940,11 @@ def fairness(case, time):
 
 def registers():
     case = Case("registers", 21)
+    registers_phases(case)
+    case.write()
+
+
+def registers_phases(case):
     generator = case.random
 
     # readback of every register kind
@@ -1034,7 +1060,6 @@ def registers():
     read_registers(case)
     fill_registers(case, broadcast=False, complement=True)
     read_registers(case)
-    case.write()
 
 
 def unit_bounds(case):
@@ -1139,9 +1164,180 @@ def random_traffic():
     case.write()
 
 
+# revision B: revision-A cases on the cap's reset value, then phases of the cap
+
+def control_access(line):
+    """Return whether a case line is a ring access to an engine's CONTROL register."""
+    word = int(line, 16)
+    address = (word >> 32) & 0xFFF
+    return word >> 152 == RING and 2 <= address >> 8 <= 6 and address & 0xFF == 0x21
+
+
+def revision_b_case(name, seed, phases, allow_control=False):
+    """Build a revision-A case on revision B's model, and hold it to the revision-A case line by line.
+
+    With the cap at zero both revisions give the same records. Where a case writes CONTROL with bits 31:24
+    set, the lines of those accesses may differ, because revision B keeps and reads back the cap.
+    """
+    base = Case(name, seed)
+    phases(base)
+    case = Case("revb_" + name, seed, repeat_cap=True)
+    phases(case)
+    assert len(case.lines) == len(base.lines)
+    for line, base_line in zip(case.lines, base.lines):
+        assert line == base_line or (allow_control and control_access(base_line)), (name, base_line, line)
+    return case
+
+
+def control(window, cap):
+    return (cap << 24) | window
+
+
+def cap_bursts(case, keys, time, count, burst=10):
+    """Send count events of each key, in bursts of back-to-back events of one key."""
+    for _ in range(count // burst):
+        for key in keys:
+            for _ in range(burst):
+                time += 1
+                case.event(key, time, (1,))
+    return time
+
+
+def cap_phases(case):
+    """Caps 1, 5 and 255 on the hot key's pattern, forks of capped runs, and caps written in mid-traffic."""
+    generator = case.random
+
+    # caps 1, 5 and 255 in engines 0 to 2, no cap in engine 3, a hot key in each
+    counting_pattern(case)
+    caps = (1, 5, 255, 0)
+    for e, cap in enumerate(caps):
+        case.ring_write(0x221 + 0x100 * e, control(32767, cap))
+    for e in range(4):
+        case.ring_read(0x221 + 0x100 * e)
+    case.sync()
+    hot = [key_in(e, 40 + 67 * e, 300 + e) for e in range(4)]
+    time = cap_bursts(case, hot, 20000, 300)
+    case.finish_phase()
+
+    # every state repeats and moves on, so runs of many counts fill the run slots and forks are capped
+    bit_units(case, 2)
+    case.tables(ps={0: range(1, 8), 1: [1, 3, 5, 7]},
+                transitions={0: [1], **{s: [s, s + 1] for s in range(1, 7)}, 7: [7]},
+                accept=[2, 4, 6, 7], window=32767)
+    keys = [key_in(e, 90 + 13 * e + 256 * n, 400 + 2 * e + n) for e in range(4) for n in range(2)]
+    for caps in ((2, 3, 1, 6), (4, 255, 7, 1)):
+        for e, cap in enumerate(caps):
+            case.ring_write(0x221 + 0x100 * e, control(32767, cap))
+        case.sync()
+        for _ in range(60):
+            key = generator.choice(keys)
+            for _ in range(generator.choice([1, 2, 4])):
+                time += generator.choice([0, 1, 2])
+                bits = [p for p in range(2) if generator.random() < 0.7]
+                case.event(key, time, attribute_bits(bits), gap=generator.choice([0, 0, 1]))
+        case.finish_phase()
+
+    # caps written in mid-traffic, where every event that can meet the write gives the same records with
+    # either cap: engine 1's run stays below its new cap until well after the write has been answered, and
+    # engine 2's key, whose run is above its lowered cap, sends again only after that
+    counting_pattern(case)
+    rising = key_in(1, 77, 500)
+    lowered = key_in(2, 78, 501)
+    others = [key_in(0, 79, 502), key_in(3, 80, 503)]
+    case.sync()
+    for _ in range(150):
+        time += 1
+        case.event(lowered, time, (1,))
+    case.sync()
+    case.ring_write(0x321, control(32767, 100))
+    case.ring_write(0x421, control(32767, 20))
+    case.ring_read(0x321)
+    case.ring_read(0x421)
+    for n in range(120):
+        time += 1
+        case.event(rising, time, (1,), gap=6)
+        time += 1
+        case.event(others[n % 2], time, (1,))
+    for _ in range(20):
+        time += 1
+        case.event(lowered, time, (1,))
+    case.finish_phase()
+
+
+def reset_phases(case):
+    """A core reset clears the cap (design review C3), with the master's last word 0x0500_0100."""
+    hot = key_in(0, 99, 600)
+
+    # cap 5 in force before the reset
+    counting_pattern(case, window=0x100)
+    case.ring_write(ALL + 0x21, 0x05000100)
+    case.ring_read(0x221)
+    case.sync()
+    time = 100000
+    for _ in range(10):
+        time += 1
+        case.event(hot, time, (1,))
+    case.drain()
+    case.sync()
+
+    # the CONTROL write is the last access before a reset of four cycles
+    case.ring_write(0x221, 0x05000100)
+    case.short_reset(hot, time, (1,), hold=4)
+    for e in range(4):
+        case.ring_read(0x221 + 0x100 * e)
+    fork_without_control(case, hot, time)
+
+    # the same word written during a longer reset
+    case.ring_write(ALL + 0x21, 0x05000100)
+    case.sync()
+    time += 1
+    case.core_reset(hot, time, (1,), in_reset_accesses=[(0x221, 0x05000100, True)])
+    case.drain()
+    case.sync()
+    for e in range(4):
+        case.ring_read(0x221 + 0x100 * e)
+    fork_without_control(case, hot, time)
+    case.finish_phase()
+
+
+def fork_without_control(case, key, time):
+    """Load the hot key's pattern but not CONTROL, and repeat past the old cap at one timestamp.
+
+    The window is zero after the reset, so only events of the same timestamp keep the run live.
+    """
+    case.unit(0, 2, mask=0x1, value=0x1)
+    case.ring_write(ALL + 0x00, mask_of([1]))
+    case.ring_write(ALL + 0x10, mask_of([1]))
+    case.ring_write(ALL + 0x11, mask_of([1]))
+    case.ring_write(ALL + 0x20, mask_of([1]))
+    case.sync()
+    for _ in range(12):
+        case.event(key, time, (1,))
+    case.drain()
+    case.sync()
+
+
+def revb_hot_key():
+    case = revision_b_case("hot_key", 12, hot_key_phases)
+    cap_phases(case)
+    case.write()
+
+
+def revb_core_reset():
+    case = revision_b_case("core_reset", 14, core_reset_phases)
+    reset_phases(case)
+    case.write()
+
+
+def revb_registers():
+    case = revision_b_case("registers", 21, registers_phases, allow_control=True)
+    case.write()
+
+
 def main():
     for make in (workload, hot_key, latency, core_reset, ring_reset, write_buffer, merge,
-                 epoch, overflow, backpressure, registers, random_traffic):
+                 epoch, overflow, backpressure, registers, random_traffic,
+                 revb_hot_key, revb_core_reset, revb_registers):
         make()
 
 

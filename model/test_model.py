@@ -282,6 +282,83 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(block.read(0x001), 0)
 
 
+class CapTest(unittest.TestCase):
+    """Revision B: a run at a nonzero cap makes no repeat."""
+
+    def setUp(self):
+        self.block = self.new_block()
+
+    @staticmethod
+    def new_block():
+        block = Block(repeat_cap=True)
+        for p in range(8):
+            unit_equal(block, p, 2, 1 << p, 1 << p)
+        return block
+
+    def event(self, key, time, predicates):
+        return self.block.event(key, time, attrs(mask_of(predicates)))
+
+    def stored(self, key):
+        engine, slot = slot_hash(key)
+        return [(r.state, r.start, r.count) for r in self.block.engines[engine].stacks[slot].runs]
+
+    def hot_key_counts(self, block, cap, events):
+        configure(block, ps={0: [1]}, transitions={0: [1], 1: [1]}, accept=[1], window=32767)
+        block.write(ALL + 0x21, (cap << 24) | 32767)
+        return [summary(block.event(95, 100 + n, attrs(1)))[0] for n in range(events)]
+
+    def test_cap_stops_repeat(self):
+        # the run stops at count 5 and is kept, and each later event records its new run
+        found = self.hot_key_counts(self.block, 5, 9)
+        self.assertEqual([count for _, _, count in found], [0, 1, 2, 3, 4, 5, 0, 0, 0])
+        self.assertEqual(found[7], (1, 107, 0))
+        self.assertEqual(self.stored(95), [(1, 100, 5)])
+
+    def test_cap_of_one(self):
+        found = self.hot_key_counts(self.block, 1, 4)
+        self.assertEqual(found, [(1, 100, 0), (1, 100, 1), (1, 102, 0), (1, 103, 0)])
+
+    def test_cap_255_against_saturation(self):
+        capped = self.hot_key_counts(self.block, 255, 260)
+        uncapped = self.hot_key_counts(self.new_block(), 0, 260)
+        self.assertEqual(capped[:256], uncapped[:256])
+        self.assertEqual(capped[255], (1, 100, 255))
+        self.assertEqual(capped[256:], [(1, 356 + n, 0) for n in range(4)])
+        self.assertEqual(uncapped[256:], [(1, 100, 255)] * 4)
+
+    def test_capped_run_moves_on(self):
+        # a run at its cap leaves state 1 for state 2 and does not repeat, so state 1 takes the new run
+        configure(self.block, ps={0: [1], 1: [2]}, transitions={0: [1], 1: [1, 2], 2: [2]},
+                  accept=[1, 2], window=1000)
+        self.block.write(ALL + 0x21, (2 << 24) | 1000)
+        self.event(30, 10, [0])
+        self.event(30, 20, [0])
+        self.event(30, 30, [0])
+        self.assertEqual(self.stored(30), [(1, 10, 2)])
+        self.assertEqual(summary(self.event(30, 40, [0, 1])), [(1, 40, 0), (2, 10, 0)])
+        self.assertEqual(self.stored(30), [(2, 10, 0), (1, 40, 0)])
+
+    def test_lowered_cap(self):
+        # a cap lowered below a run's count stops the run at its next event
+        found = self.hot_key_counts(self.block, 0, 11)
+        self.assertEqual(found[10], (1, 100, 10))
+        self.block.write(0x200 + 0x100 * slot_hash(95)[0] + 0x21, (3 << 24) | 32767)
+        self.assertEqual(summary(self.event(95, 200, [0])), [(1, 200, 0)])
+        self.assertEqual(self.stored(95), [(1, 100, 10)])
+
+    def test_register_and_reset(self):
+        block = Block(repeat_cap=True)
+        block.write(0x221, 0x05000100)
+        self.assertEqual(block.read(0x221), 0x05000100)
+        self.assertEqual(block.engines[0].cap, 5)
+        block.reset()
+        self.assertEqual(block.read(0x221), 0)
+        revision_a = Block()
+        revision_a.write(0x221, 0x05000100)
+        self.assertEqual(revision_a.read(0x221), 0x100)
+        self.assertEqual(revision_a.engines[0].cap, 0)
+
+
 class FullTimeTest(unittest.TestCase):
     """The epoch rule gives the same records as ages taken on full timestamps."""
 
