@@ -1,0 +1,46 @@
+# Engine partition sign-off, revision B
+include = "signoff/cep_engine.limits.toml"
+name = "cep_engine-revb"
+design = "designs/cep_engine_revb.json"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/cep_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/cep_engine.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Port budgets of the partition, as in revision A. Each port meets a flop of the top across the top's strip and a
+# gap of at most 12 um, so half of each period stands outside.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The repeat cap reads bits 31:24 of the write data. Every other writable register is 16 bits wide or less, so
+# bits 23:16 stay unread. They stay on the port because the bus is shared with the top.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]"]
+reason = "no register of the engine holds bits 23:16 of the configuration write data"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement; the RTL ties scan_out low"
