@@ -34,9 +34,10 @@ gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out --findings "
   -o "$work/in/ref.v" $sources
 
 # netlist without the scan outputs
-# The RTL ties scan_out low, so scan is compared in the functional mode with scan_en held at 0.
+# The RTL ties scan_out low, so scan is compared in the functional mode with scan_en held at 0. In a routed
+# netlist the port buffers of scan_out stay and drive an inner wire.
 echo "equivalence: copying $netlist without scan_out"
-sed -E -e '/^ *assign scan_out\[/d' -e '/^ *output \[[0-9]+:0\] scan_out;/d' -e 's/^( *scan_in),$/\1);/' \
+sed -E -e '/^ *assign scan_out\[/d' -e 's/^( *)output (\[[0-9]+:0\]) scan_out;/\1wire \2 scan_out;/' -e 's/^( *scan_in),$/\1);/' \
   -e '/^ *scan_out\);$/d' "$netlist" > "$work/in/net.v"
 cp -r "$synthesis/stages" "$work/in/st"
 
