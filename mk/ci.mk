@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-early ci-summary
+.PHONY: ci ci-model ci-function ci-revb ci-functions ci-early ci-summary
 
 # model self-test
 ci-model:
@@ -26,6 +26,21 @@ ci-early: $(BUILD)/cep_engine/5_place.odb $(BUILD)/cep_predicate/1_synth.v $(BUI
 	@echo "ci: early sign-off of cep_top on its synthesized netlist"
 	signoff run signoff/cep_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/cep_top/1_synth.v
 
-CI_STEPS := ci-model ci-function ci-flow ci-floorplan ci-early
+# revision B on the patched copy: bench, design rules, coverage and mutants of both of its levels
+REVB_CONFIGS := cep_engine_revb cep_top_revb
+REVB_SIGNOFF_JOBS ?= 6
+ci-revb: revb-sources
+	@for config in $(REVB_CONFIGS); do \
+	  echo "ci: function checks of $$config"; \
+	  signoff run signoff/$$config.toml -j $(REVB_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_OUT)/ci_$$config 2>&1 | sed -u "s/^/$$config: /" || exit 1; \
+	done
+
+# Revision B's checks run beside revision A's, on the cores that those leave free, so that they add little time.
+# Their lines carry the configuration's name, because the two sets of checks print at once.
+ci-functions:
+	$(MAKE) -j 2 ci-function ci-revb
+
+CI_STEPS := ci-model ci-functions ci-flow ci-floorplan ci-early
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
