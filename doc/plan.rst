@@ -292,11 +292,86 @@ cells in all, under the 3% limit. Each macro is taken to draw 3.5 mW.
 Revision B
 ----------
 
-The repeat cap takes bits 31:24 of each engine's ``CONTROL`` register, which
-read as zero in this revision. A run whose count has reached a nonzero cap no
-longer forks. The fork logic lies in the advance and merge stages next to the
-macros, and is placed with density headroom. The ``CONTROL`` register's clock
-gate has room for eight more flops.
+Revision B adds the repeat cap of the interface guide to every engine. The
+change is a patch on revision A's RTL, ``eco/cep_engine_revb.patch``, which
+``make revb-sources`` applies to a copy of ``rtl/`` in ``build/revb/rtl``, and
+``make revb-synth`` synthesizes the patched engine into
+``build/cep_engine_revb``. Revision A's RTL, cases and scripts stay as they
+are, and the ECO stage builds revision B's layout from revision A's routed
+engine.
+
+Cap register. Eight flops hold the cap as bits 22:15 of the ``CONTROL``
+register's gated register (``u_registers.u_control``), behind its existing
+clock gate. The access register keeps only bits 15:0 of the write data, so the
+cap loads straight from ``cfg_wdata[31:24]`` at the same edge as the window,
+one cycle after ``cfg_valid``, while the configuration master still holds the
+word. The gate opens during reset and the master keeps its last word through a
+core reset, so the cap's data is forced to zero while ``rst_n`` is low. That
+costs eight gates, which synthesis folds into synchronous-reset flops. Carrying
+bits 31:24 through the access register would clear them in the same way, but
+with eight more flops.
+
+Fork logic. In the advance stage each of the six run slots compares its count
+with the cap (count at least cap, cap not zero). A capped run drops its own
+state from its next states and takes its move flag from the states that are
+left, so a capped run with no other arrival is kept. The merge stage, the record
+sender and the stored word do not change. The compare lies on the path from
+the bypass multiplexer to the advance stage's candidate, survivor and
+new-winner flops, which is one cycle of the engine's two-cycle loop.
+
+Placement. In the routed revision-A engine those advance-stage flops stand in
+the channel between the lower macros, at x = 50 to 75 um and y = 51 to 68 um,
+next to the west-facing pins of bank 1's lower macro (``u_bank_1.u_low``, from
+x = 79.3 um). The new compare and mask logic belongs there, between the count
+bits of the fetch stage's ``s_runs`` flops (x = 21 to 69 um, y = 48 to 119 um)
+and those flops. The window flops of ``CONTROL`` stand at x = 31 to 55 um and
+y = 31 to 45 um, with their clock gate ``u_registers.u_control.u_gate.u_gate``
+at (56.4, 30.0) um.
+
+Clock and scan. The ``CONTROL`` gate hangs on the leaf ``clknet_leaf_10_clk``
+(buffer ``clkbuf_leaf_10_clk`` at (59.9, 30.0) um), and its gated clock drives
+the 15 window flops. The eight cap flops join that gated clock, so no leaf of
+the clock tree changes, and they join the partition's scan chain 1 (from
+``scan_in[1]``, chain 5 + 2e at the top), which holds the window flops.
+
+Size. Synthesis of the changed modules alone at the engine's clock (run r23)
+puts the change at about 220 gates and 8 flops per engine, about twice the
+estimate of the requirements, because each of the six run slots needs its own
+compare and mask. A synthesis of the whole engine shows the eight flops but
+hides the gates, since it restructures far more logic than the patch changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis (run r23)
+     - Revision A
+     - Revision B
+     - Change
+   * - ``cep_engine_advance``, six run slots
+     - 3,158 cells, 412.1 um2
+     - 3,382 cells, 439.4 um2
+     - +224 cells, +27.3 um2
+   * - ``cep_engine_registers``
+     - 2,322 cells, 740 flops, 350.4 um2
+     - 2,316 cells, 748 flops, 352.6 um2
+     - +8 flops, +2.2 um2
+   * - ``cep_engine``
+     - 22,323 cells, 6,412 flops, 9,003.8 um2
+     - 22,129 cells, 6,420 flops, 9,013.0 um2
+     - +8 flops, +9.1 um2
+
+Verification. Revision B's bench runs are revision A's twelve, of which nine
+are revision A's cases as they are. The other three are revision B's cases
+``revb_hot_key``, ``revb_core_reset`` and ``revb_registers``, each of which
+begins with its revision-A case and is held to it line by line by the case
+generator. Only ``revb_registers`` differs there, in the answers to its
+``CONTROL`` accesses, because it writes words with bits 31:24 set and reads
+them back. After the revision-A part, ``revb_hot_key`` runs caps of 1, 5 and
+255 against hot keys, forks of capped runs over all six run slots, and caps
+raised and lowered in mid-traffic. ``revb_core_reset`` writes ``CONTROL`` =
+0x0500_0100, resets the core for four cycles and then during a ring write of
+the same word, reads the cap as zero, and repeats the hot key past the old cap
+at one timestamp without writing ``CONTROL`` again.
 
 RTL freeze
 ----------

@@ -438,3 +438,13 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,157
      - 27,971
+   * - `r23 <r23_revb_patch.rst>`_
+     - ``cep_engine``, revision B
+     - synthesis, bench and mutants of the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,013
+     - 22,129
