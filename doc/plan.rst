@@ -331,8 +331,8 @@ at (56.4, 30.0) um.
 Clock and scan. The ``CONTROL`` gate hangs on the leaf ``clknet_leaf_10_clk``
 (buffer ``clkbuf_leaf_10_clk`` at (59.9, 30.0) um), and its gated clock drives
 the 15 window flops. The eight cap flops join that gated clock, so no leaf of
-the clock tree changes, and they join the partition's scan chain 1 (from
-``scan_in[1]``, chain 5 + 2e at the top), which holds the window flops.
+the clock tree changes, and they join the partition's scan chain 0 (from
+``scan_in[0]``, chain 4 + 2e at the top), which holds the window flops.
 
 Size. Synthesis of the changed modules alone at the engine's clock (run r23)
 puts the change at about 220 gates and 8 flops per engine, about twice the
