@@ -308,6 +308,16 @@ if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) eq "session"} {
 # options, from the make target
 set bad_input [expr {[info exists ::env(CHECK_ARGS)] && "--bad-input" in $::env(CHECK_ARGS)}]
 set out [expr {$bad_input ? "$build/flat/bad" : "$build/flat"}]
+
+# Revision B takes the engine from its ECO, with the other levels of revision A.
+set folders {}
+foreach level $levels {
+  dict set folders $level $level
+}
+if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) eq "b"} {
+  dict set folders cep_engine cep_engine_revb
+  set out [expr {$bad_input ? "$build/flat_revb/bad" : "$build/flat_revb"}]
+}
 if {![info exists ::env(FLAT_SESSION)] || $::env(FLAT_SESSION) eq ""} {
   fail "no session command is given (FLAT_SESSION)"
 }
@@ -319,7 +329,7 @@ file delete -force $out/inputs
 file mkdir $out/inputs
 foreach level $levels {
   foreach {kind name} {v 9_final.v spef 9_final.spef} {
-    set source $build/$level/$name
+    set source $build/[dict get $folders $level]/$name
     if {![file exists $source] || [file size $source] == 0} {
       fail "input $source is missing"
     }
@@ -329,7 +339,8 @@ foreach level $levels {
     fail "input sdc/$level.sdc is missing"
   }
   file copy sdc/$level.sdc $out/inputs/$level.sdc
-  say "copied $level, netlist of [clock format [file mtime $build/$level/9_final.v] -format %H:%M], parasitics of [clock format [file mtime $build/$level/9_final.spef] -format %H:%M]"
+  set folder $build/[dict get $folders $level]
+  say "copied $level from $folder, netlist of [clock format [file mtime $folder/9_final.v] -format %H:%M], parasitics of [clock format [file mtime $folder/9_final.spef] -format %H:%M]"
 }
 
 # bad input: the core clock's period cut from 1176 to 700 ps

@@ -16,6 +16,16 @@ CELL_GROUPS = ["AO_RVT_TT_201020", "INVBUF_RVT_TT_201020", "OA_RVT_TT_201020", "
 STITCH_LINE = re.compile(r"scan: chain (\d+) on (\S+) from scan_in\[(\d+)\] through (\d+) flops to scan_out\[(\d+)\]")
 SHIFT_PERIOD_NS = 10
 
+# folder and stitching report of each level by revision; revision B's engine is the ECO of revision A's, whose stage
+# writes the lengths of the chains as it leaves them
+SOURCES = {
+    "a": {level: (level, "4_gplace.log") for level in LEVELS},
+    "b": {"cep_engine": ("cep_engine_revb", "eco_scan.rpt"), "cep_predicate": ("cep_predicate", "4_gplace.log"),
+          "cep_top": ("cep_top", "4_gplace.log")},
+}
+REVISION_LEVELS = {"a": LEVELS, "b": ["cep_engine", "cep_top"]}
+source_of = SOURCES["a"]
+
 # chains of the top that run through the partitions: top chain, partition instance, partition chain
 PARTITION_CHAINS = [(2, "cep_predicate", 0), (3, "cep_predicate", 1)] + [
     (4 + 2 * engine + chain, "cep_engine", chain) for engine in range(4) for chain in range(2)]
@@ -43,31 +53,32 @@ def run(label, command, log_path, timeout):
 def snapshot(build, level, work, stage):
     # copy the inputs first, because the flow may rewrite them during the check
     os.makedirs(work, exist_ok=True)
-    names = [f"{stage}.def", "4_gplace.log"] + ([f"{level}.lef"] if level in PARTITIONS else [])
+    folder, report = source_of[level]
+    names = [f"{stage}.def", report] + ([f"{level}.lef"] if level in PARTITIONS else [])
     for name in names:
-        source = os.path.join(build, level, name)
+        source = os.path.join(build, folder, name)
         if not os.path.exists(source):
             fail(f"{source} is missing")
 
     # The stitching report must come from the run that placed the DEF.
-    report_time = os.path.getmtime(os.path.join(build, level, "4_gplace.log"))
-    layout_time = os.path.getmtime(os.path.join(build, level, f"{stage}.def"))
+    report_time = os.path.getmtime(os.path.join(build, folder, report))
+    layout_time = os.path.getmtime(os.path.join(build, folder, f"{stage}.def"))
     if report_time > layout_time:
-        fail(f"{build}/{level}/4_gplace.log is newer than its {stage}.def, so the flow is rebuilding {level}")
+        fail(f"{build}/{folder}/{report} is newer than its {stage}.def, so the flow is rebuilding {level}")
 
     for name in names:
-        source = os.path.join(build, level, name)
+        source = os.path.join(build, folder, name)
         before = os.stat(source)
         shutil.copy2(source, os.path.join(work, name))
         after = os.stat(source)
         if (before.st_mtime, before.st_size) != (after.st_mtime, after.st_size):
             fail(f"{source} was rewritten while it was copied")
-    print(f"scan-shift: copied {', '.join(names)} of {level} into {work}")
+    print(f"scan-shift: copied {', '.join(names)} of {level} from {build}/{folder} into {work}")
 
 
 def break_chains(work, stage):
     # report chain 0 one flop longer than stitched, and cut scan_out[1] from its last flop
-    log_path = os.path.join(work, "4_gplace.log")
+    log_path = os.path.join(work, source_of["cep_engine"][1])
     text = open(log_path).read()
     match = re.search(r"(scan: chain 0 on \S+ from scan_in\[0\] through )(\d+)", text)
     if not match:
@@ -99,7 +110,7 @@ def chain_settings(level):
 def stitched_chains(level, work):
     # read the lengths from the stitching report of global placement
     chains = {}
-    with open(os.path.join(work, "4_gplace.log")) as log:
+    with open(os.path.join(work, source_of[level][1])) as log:
         for line in log:
             match = STITCH_LINE.search(line)
             if match:
@@ -275,22 +286,31 @@ def main():
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     build = os.environ.get("BUILD", "build")
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the placed levels.")
-    parser.add_argument("levels", nargs="*", default=LEVELS)
+    parser.add_argument("levels", nargs="*")
     parser.add_argument("--build", default=build)
-    parser.add_argument("--out", default=os.path.join(build, "checks", "scan"))
+    parser.add_argument("--revision", choices=sorted(SOURCES), default="a",
+                        help="b takes the engine from the ECO of revision B, with the top's layout of revision A")
+    parser.add_argument("--out")
     parser.add_argument("--stage", default="5_place", help="layout stage whose DEF is simulated, such as 9_final")
     parser.add_argument("--patterns", type=int, default=128)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--bad-input", action="store_true", help="check a broken copy of the engine, which must fail")
     args = parser.parse_args()
+    global source_of
+    source_of = SOURCES[args.revision]
+    suffix = "" if args.revision == "a" else f"_rev{args.revision}"
+    if not args.levels:
+        args.levels = REVISION_LEVELS[args.revision]
     if args.bad_input:
         args.levels = ["cep_engine"]
-        if args.out == parser.get_default("out"):
-            args.out = os.path.join(build, "checks", "bad", "scan")
+        if args.out is None:
+            args.out = os.path.join(build, "checks", "bad", "scan" + suffix)
+    if args.out is None:
+        args.out = os.path.join(build, "checks", "scan" + suffix)
     for level in args.levels:
-        if level not in LEVELS:
-            fail(f"unknown level {level}")
+        if level not in REVISION_LEVELS[args.revision]:
+            fail(f"no level {level} in revision {args.revision.upper()}")
     args.out = os.path.join(args.out, args.stage)
 
     # copy and convert every level that a checked level needs
