@@ -171,3 +171,4 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/flat.mk
 include mk/revb.mk
+include mk/eco.mk

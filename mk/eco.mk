@@ -1,0 +1,95 @@
+# Revision B of the engine, a functional ECO on revision A's routed database
+
+ECO := $(BUILD)/cep_engine_revb
+ECO_START := $(BUILD)/cep_engine/9_final.odb
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+ECO_VIEWS := $(ECO)/cep_engine.lef $(foreach corner,$(CORNERS),$(ECO)/cep_engine_$(corner).lib)
+
+.PHONY: cep_engine_revb-patch cep_engine_revb-eco cep_engine_revb-gds cep_engine_revb-views cep_engine_revb-equiv \
+  cep_engine_revb-signoff cep_top_revb-gds cep_top_revb-signoff revb-signoff check-cap-pins check-cap-pins-bad check-eco-supply check-eco-supply-bad check-scan-revb check-flat-revb
+
+# logic patch: the registers whose inputs the patched RTL changes, and the logic behind them
+$(ECO)/eco_patch.sha: FORCE | $(ECO_START) $(ECO)/1_synth.v
+	$(call stamp,$(ECO_START:.odb=.v) $(ECO)/1_synth.v flow/eco_cones.py)
+$(ECO)/eco_patch.tcl: $(ECO)/eco_patch.sha
+	@echo "logic patch of cep_engine, revision B"
+	$(PIN) python3 flow/eco_cones.py $(ECO_START:.odb=.v) $(ECO)/1_synth.v $@ --liberty $(ECO_LIBERTY) \
+	  2>&1 | tee $(ECO)/eco_cones.log
+cep_engine_revb-patch: $(ECO)/eco_patch.tcl
+
+# the patch placed and routed on a copy of the routed database, then filled, extracted and reported
+$(ECO)/9_final.sha: FORCE | $(ECO)/eco_patch.tcl
+	$(call stamp,$(ECO_START) $(ECO)/eco_patch.tcl flow/functional_eco.tcl $(FLOW_COMMON) flow/cep_engine.tcl sdc/cep_engine.sdc)
+$(ECO)/9_final.odb: $(ECO)/9_final.sha
+	@echo "functional ECO of cep_engine, revision B"
+	ECO_START=$(ECO_START) ECO_PATCH=$(ECO)/eco_patch.tcl CORNERS="slow fast" \
+	  $(call PNR,$(ECO),cep_engine,flow/functional_eco.tcl,$(ECO)/eco.log)
+cep_engine_revb-eco: $(ECO)/9_final.odb
+
+# GDS, with the same merge as revision A
+$(ECO)/9_final.gds: $(ECO)/9_final.odb flow/gds_merge.py
+	@echo "GDS of cep_engine, revision B"
+	$(PIN) klayout -zz -r flow/gds_merge.py -rd design=cep_engine -rd def_file=$(ECO)/9_final.def -rd out_file=$@ \
+	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" 2>&1 | tee $(ECO)/gds.log
+cep_engine_revb-gds: $(ECO)/9_final.gds
+
+# timing and abstract views, one corner a session
+$(ECO_VIEWS) &: $(ECO)/9_final.odb flow/views.tcl sdc/cep_engine.sdc
+	$(foreach corner,$(CORNERS),CORNER=$(corner) \
+	  $(call PNR,$(ECO),cep_engine,flow/views.tcl,$(ECO)/views_$(corner).log) &&) true
+cep_engine_revb-views: $(ECO)/cep_engine.lef
+
+# equivalence of the ECO netlist with the patched RTL
+$(ECO)/equiv.log: $(ECO)/9_final.odb $(REVB_RTL_cep_engine) tools/equiv.sh
+	$(call EQUIV,cep_engine,$(ECO)/equiv,$(ECO)/9_final.v,$(REVB_RTL_cep_engine)) 2>&1 | tee $@.new
+	mv $@.new $@
+cep_engine_revb-equiv: $(ECO)/equiv.log
+
+# supply wiring of the ECO, which must be revision A's
+check-eco-supply: $(ECO)/9_final.odb
+	python3 scripts/check_frozen_supply.py $(ECO_START:.odb=.def) $(ECO)/9_final.def
+check-eco-supply-bad: $(ECO)/9_final.odb
+	$(call expect_failure,python3 scripts/check_frozen_supply.py $(ECO_START:.odb=.def) $(ECO)/9_final.def,eco_supply,frozen-supply: FAIL)
+check-bad-inputs: check-eco-supply-bad
+
+# the top with revision B's engine: revision A's layout, merged with the new engine's GDS
+TOP_REVB := $(BUILD)/cep_top_revb
+$(TOP_REVB)/9_final.gds: $(BUILD)/cep_top/9_final.odb flow/gds_merge.py $(ECO)/9_final.gds $(ECO)/cep_engine.lef \
+  $(BUILD)/cep_predicate/9_final.gds
+	@echo "GDS of cep_top, revision B"
+	@mkdir -p $(@D)
+	$(PIN) klayout -zz -r flow/gds_merge.py -rd design=cep_top -rd def_file=$(BUILD)/cep_top/9_final.def -rd out_file=$@ \
+	  -rd lefs="$(KIT_LEFS) $(ECO)/cep_engine.lef $(BUILD)/cep_predicate/cep_predicate.lef" \
+	  -rd gds="$(KIT_GDS) $(ECO)/9_final.gds $(BUILD)/cep_predicate/9_final.gds" 2>&1 | tee $(TOP_REVB)/gds.log
+cep_top_revb-gds: $(TOP_REVB)/9_final.gds
+
+# the cap's bits must reach each engine's pins in the routed top
+check-cap-pins: $(BUILD)/cep_top/9_final.odb
+	python3 scripts/check_cap_pins.py $(BUILD)/cep_top/9_final.def
+
+# scan shift through every chain of the ECO, also the spliced one, and of the top with it
+check-scan-revb: $(ECO)/9_final.odb $(BUILD)/cep_top/9_final.odb $(BUILD)/cep_predicate/9_final.odb
+	$(CHECK_ENV) python3 scripts/check_scan_shift.py --revision b --stage 9_final --threads $(SIM_THREADS)
+check-scan: check-scan-revb
+
+# flat timing of the hierarchy with revision B's engine
+check-flat-revb: $(FLAT_INPUTS) $(ECO)/9_final.odb
+	@mkdir -p $(BUILD)/flat_revb
+	FLAT_REVISION=b $(call FLAT_TIMING,$(BUILD)/flat_revb/check_flat.log)
+check-flat: check-flat-revb
+
+# sign-off of revision B, after revision A's in make signoff
+cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log check-eco-supply
+	signoff run signoff/cep_engine_revb.toml -j $(THREADS)
+cep_top_revb-signoff: $(TOP_REVB)/9_final.gds check-cap-pins cep_engine_revb-signoff
+	signoff run signoff/cep_top_revb.toml -j $(THREADS)
+revb-signoff: | $(foreach level,$(LEVELS),$(level)-signoff)
+	$(MAKE) cep_top_revb-signoff
+signoff: revb-signoff
+all: $(ECO)/9_final.gds $(ECO_VIEWS) $(TOP_REVB)/9_final.gds
+
+# the cap-pin check once on a cut pin, where it must fail
+check-cap-pins-bad: $(BUILD)/cep_top/9_final.odb
+	$(call expect_failure,python3 scripts/check_cap_pins.py $(BUILD)/cep_top/9_final.def,cap_pins,cap-pins: FAIL)
+check-bad-inputs: check-cap-pins-bad
