@@ -3,6 +3,27 @@ include = "signoff/cep_engine.limits.toml"
 name = "cep_engine-revb"
 design = "designs/cep_engine_revb.json"
 
+# The ECO stage writes the routed database and GDS of revision B under these names, and its logic comes from the
+# synthesis of the patched RTL.
+[files]
+synth = "build/cep_engine_revb/1_synth.v"
+def = "build/cep_engine_revb/9_final.def"
+gds = "build/cep_engine_revb/9_final.gds"
+
+# The ECO starts from revision A's routed engine, whose pins, outline, clock tree and supply grid stay as they are.
+# The cap's eight flops are new sinks of the control register's gated clock.
+[frozen]
+start = "build/cep_engine/9_final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_registers.u_control.value*"]
+reason = "the repeat cap adds eight flops to the leaf of the control register's clock gate"
+
+# At most 300 existing instances of the partition may be moved or resized by the ECO.
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_moved + cells_resized"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["sdc/cep_engine.sdc"]

@@ -3,6 +3,17 @@ include = "signoff/cep_top.limits.toml"
 name = "cep_top-revb"
 design = "designs/cep_top_revb.json"
 
+# The top's layout is revision A's. Only its GDS is merged again, with revision B's engine inside.
+[files]
+synth = "build/cep_top/1_synth.v"
+def = "build/cep_top/9_final.def"
+gds = "build/cep_top_revb/9_final.gds"
+
+# Revision B changes the top's layout in nothing.
+[frozen]
+start = "build/cep_top/9_final.def"
+keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/cep_top.sdc"]
@@ -16,6 +27,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "cep_engine"
+lef = "build/cep_engine_revb/cep_engine.lef"
+gds = "build/cep_engine_revb/9_final.gds"
+lib = { slow = "build/cep_engine_revb/cep_engine_slow.lib", typical = "build/cep_engine_revb/cep_engine_typical.lib", fast = "build/cep_engine_revb/cep_engine_fast.lib" }
 
 [[macro]]
 name = "cep_predicate"
