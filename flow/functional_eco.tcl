@@ -420,7 +420,9 @@ foreach entry $new_flops {
   puts "eco: [$inst getName] joins clock net [$leaf getName] beside [$best getName]"
 }
 
-# splice each new flop into the chain before its nearest chain flop, and take that flop's scan enable
+# splice each new flop into a chain before the nearest chain flop, and take that flop's scan enable
+# A flop on the same clock leaf is taken where there is one, because a shift between flops of one leaf has the least
+# skew to hold against.
 set chain_of {}
 dict for {chain flops} $chains {
   foreach flop $flops {
@@ -430,8 +432,15 @@ dict for {chain flops} $chains {
 set scan_flops [lmap flop [dict keys $chain_of] {expr {[string match SDFH* [[$flop getMaster] getName]] ? $flop : [continue]}}]
 set inserted {}
 foreach entry $new_flops {
-  set inst [lindex $entry 0]
-  set best [nearest $inst $scan_flops]
+  lassign $entry inst clock
+  set leaf_flops {}
+  foreach name [dict get $eco_clocks $clock] {
+    set sibling [$block findInst $name]
+    if {$sibling ne "NULL" && [lsearch -exact $scan_flops $sibling] >= 0} {
+      lappend leaf_flops $sibling
+    }
+  }
+  set best [nearest $inst [expr {[llength $leaf_flops] > 0 ? $leaf_flops : $scan_flops}]]
   set target [scan_input $best]
   set feed [$target getNet]
   $target disconnect
@@ -530,7 +539,22 @@ if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
   touch_old_cells {}
   report_worst_slack -max -digits 3
 }
-repair_hold $hold_margin
+
+# repair hold of the new paths with more in hand than the level's margin, with every old net left as it is
+# The new flops take cfg_wdata straight from the ports, whose paths the router's extraction reads a few ps more
+# hopefully than sign-off. Old paths keep the margin that revision A's sign-off passed with.
+set eco_hold_margin 10
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $before_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_hold $eco_hold_margin
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 touch_old_cells all
 hold_old_cells 0
 
