@@ -64,7 +64,7 @@ define stamp
 endef
 
 .PHONY: FORCE all synth floorplan place route gds views handoff signoff ci-flow ci-floorplan clean \
-  $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn gplace place cts groute route eco final gds views handoff signoff,$(level)-$(step)))
+  $(foreach level,$(LEVELS),$(foreach step,synth floorplan pdn gplace place cts groute route eco final gds views signoff,$(level)-$(step)))
 
 # synthesis of one level
 define synth_rules
@@ -116,19 +116,8 @@ $(1)-views: $(BUILD)/$(1)/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
-# hand-off views of a level
-HANDOFF := $(BUILD)/handoff
-define handoff_rules
-$(1)-handoff: $(BUILD)/$(1)/9_final.gds $(BUILD)/$(1)/$(1).lef
-	@mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/9_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/9_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/9_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp sdc/$(1).sdc $(HANDOFF)/$(1)/$(1).sdc
-	@echo "hand-off views of $(1) in $(HANDOFF)/$(1)"
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+# hand-off views of every level and revision
+include mk/handoff.mk
 
 # sign-off of a level, the partitions before the top
 define signoff_rules
@@ -141,7 +130,7 @@ synth: $(foreach level,$(LEVELS),$(level)-synth)
 views: $(foreach level,$(LEVELS),$(level)-views)
 route: $(foreach level,$(LEVELS),$(level)-final)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
-handoff: $(foreach level,$(LEVELS),$(level)-handoff)
+handoff: $$(addsuffix -handoff,$$(HANDOFF_ENTRIES))
 # every level to GDS and its sign-off, then the own checks on the routed levels
 signoff: $(foreach level,$(LEVELS),$(level)-signoff)
 	$(MAKE) checks check-flat SCAN_STAGE=9_final
