@@ -328,3 +328,89 @@ a failing test, and its run record names it. The outlines at freeze are these.
      - 438.480 x 245.160
      - (partitions as blocks)
      - 77.4% with the partitions
+
+Size as placed
+--------------
+
+The requirements count about 111,000 cells as placed. The routed levels of
+revision A, as signed off in runs r16 (engine), r18 (predicate) and r20 (top),
+hold 151,642 placed standard cells. ``python3 scripts/count_cells.py build``
+counts them from each level's routed DEF. It leaves out the taps
+(``TAPCELL_ASAP7_75t_R``), the fill (``FILLER*`` and ``FILLERxp5*`` of every
+threshold) and any decap (``DECAP*``, which the flow does not place), and it
+counts each partition as often as the top holds it. The synthesized counts are
+the standard cells of each level's synthesized netlist, without the macros and
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Flops
+     - Copies
+     - Placed in the block
+   * - ``cep_engine``
+     - 20,000
+     - 22,319
+     - 26,136
+     - 6,412
+     - 4
+     - 104,544
+   * - ``cep_predicate``
+     - 19,000
+     - 14,509
+     - 19,127
+     - 3,637
+     - 1
+     - 19,127
+   * - ``cep_top``
+     - 12,000
+     - 24,144
+     - 27,971
+     - 7,039
+     - 1
+     - 27,971
+   * - block
+     - 111,000
+     - 127,929
+     - 
+     - 
+     - 
+     - 151,642
+
+The block is 37% larger than the requirements' count. Clock trees, port
+buffers and timing repair add 17% to the engine, 32% to the predicate column
+and 16% to the top between synthesis and routing. The corrected size of each
+level is its placed count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corrected size
+     - Reason
+   * - ``cep_engine``
+     - 26,100 cells
+     - Six run slots take the synthesized engine to 22,300 cells, the count
+       nearest the estimate (see Engine). The layout adds 3,800 more, among
+       them 1,574 hold buffers and 654 clock buffers.
+   * - ``cep_predicate``
+     - 19,100 cells
+     - Synthesis gives 14,500 cells, and the layout adds 4,600, among them
+       1,893 hold buffers and 1,885 setup buffers. The event inputs keep 20 ps
+       of hold in hand for the top (run r15), and scan inputs fed from a
+       neighbouring flop needed a hold ECO (run r18). The estimate holds as
+       placed.
+   * - ``cep_top``
+     - 28,000 cells
+     - Queue storage makes up the excess over the estimate. 6,245 of the
+       top's 7,039 flops hold queue entries: 1,105 in the dispatch FIFO of 12
+       entries, 816 in each of the four engine queues of 8 entries and 469 in
+       each of the four record queues of 4 entries. In the synthesized netlist
+       5,081 select cells (``AO32x1``) load these flops, so the storage is
+       about 11,300 cells, nearly the 12,100 by which synthesis exceeds
+       the estimate (counted once from the netlist of run r20). The layout
+       adds 3,800 cells, 2,537 of them setup buffers.

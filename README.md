@@ -48,7 +48,7 @@ the same layouts.
 | Sustained events | 1000 per 1000 cycles | 1000 |
 | One hot key | 500 per 1000 cycles | 515 |
 | Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) |
-| Size | about 111,000 cells | 127,875 synthesized cells at all levels |
+| Size | about 111,000 cells as placed | 151,642 placed standard cells without taps and fill, 37% more, and 127,929 synthesized (runs r16, r18, r20; `python3 scripts/count_cells.py build`, reasons in the plan's size as placed) |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) |
 
 ## Using the repository
@@ -62,7 +62,8 @@ level.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement of every level |
-| `make signoff` | every level to GDS, the hand-off views, the sign-off command and the own checks |
+| `make signoff` | every level to GDS with its abstract and timing views, the sign-off command and the own checks |
+| `make handoff` | the hand-off views of every level in `build/handoff/` (see `doc/integration.rst`) |
 | `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
 | `make check-bad-inputs` | each own check once on a bad input, which it must fail |
 | `python3 -m unittest model/test_model.py` | the reference model's self-test |
@@ -78,7 +79,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface guide (`interface.rst`), the design review (`design_review.rst`) |
+| `doc/` | the plan (`plan.rst`), the interface guide (`interface.rst`), the integration notes (`integration.rst`), the design review (`design_review.rst`) |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/` | the top-level testbench, its case files and the own checks' benches |
 | `model/` | the reference model and the case generator |
