@@ -118,8 +118,8 @@ handshake, so you need no relation between the two.
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each asserts asynchronously, must
 be held for at least four cycles of its clock and must be released
-synchronously to its clock, with the budget above. The two resets act alone:
-the ring keeps working through a core reset, and a ring reset leaves the core
+synchronously to its clock, with the budget above. The two resets act alone.
+The ring keeps working through a core reset, and a ring reset leaves the core
 and its traffic alone. ``evt_tready`` and ``match_tvalid`` fall as soon as
 ``rst_n`` falls.
 
@@ -208,7 +208,9 @@ file under the level's name, with their check sums in ``SHA256SUMS``.
      - parasitics of the level's own wires
      - the kit's one set of extraction rules, used at every corner
    * - ``LEVEL.def``, ``LEVEL.odb``
-     - routed database, as DEF and in the router's own format
+     - routed database, as DEF and in the router's own format. The
+       ``.odb`` opens only in the router that wrote it, so other tools read
+       the DEF.
      - none
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode
