@@ -100,6 +100,102 @@ set grid_kind top
 # 5,400 tracks on the strip's horizontal layers. The strip is under a third full, so the cells spread further.
 set place_density 0.45
 
+# cell groups of the strip
+# Global placement holds each group in a region of the strip, from the data flow. Each engine's request queue and
+# record queue stand under its port mouth (the span of its request and record ports), the hash and dispatch FIFO
+# between the predicate column and the first mouth, and the match output between the last mouth and the match
+# pins. The placer keeps every other cell out of the regions, so a group takes its registers and the logic that
+# feeds them alone, and the rest of the strip holds the other cells.
+proc place_regions {} {
+  global strip_height macro_halo
+  set block [ord::get_db_block]
+  set core [ord::get_core_area]
+  set bottom [lindex $core 1]
+  set top [expr {$bottom + $strip_height - $macro_halo}]
+  set mouths {}
+  for {set engine 0} {$engine < 4} {incr engine} {
+    set left {}
+    set right {}
+    foreach iterm [[$block findInst u_engine_$engine] getITerms] {
+      if {![string match {re[qc]_*} [[$iterm getMTerm] getName]]} continue
+      set box [$iterm getBBox]
+      lappend left [ord::dbu_to_microns [$box xMin]]
+      lappend right [ord::dbu_to_microns [$box xMax]]
+    }
+    set left [tcl::mathfunc::min {*}$left]
+    set right [tcl::mathfunc::max {*}$right]
+    lappend mouths [list $left $right]
+    set queues [list [format {^u_dispatch\.g_queue\[%d\]\.} $engine] [format {^u_record_merge\.g_queue\[%d\]\.} $engine]]
+    hold_group engine_$engine $queues $left $bottom $right $top
+  }
+  set predicate [ord::dbu_to_microns [[[$block findInst u_predicate] getBBox] xMax]]
+  hold_group dispatch {{^u_dispatch\.(?!g_queue)}} [expr {$predicate + $macro_halo}] $bottom [lindex $mouths 0 0] $top
+  hold_group match_output {{^u_record_merge\.u_match_output\.}} [lindex $mouths end 1] $bottom [lindex $core 2] $top
+  join_logic
+}
+
+# hold the registers whose names match the patterns in one region
+proc hold_group {name patterns left bottom right top} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $right] \
+    [ord::microns_to_dbu $top]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "regions: %d registers of %s in (%.2f %.2f) (%.2f %.2f)" $count $name $left $bottom $right $top]
+}
+
+# add each cell whose outputs reach the data pins of one group's registers alone to that group
+proc join_logic {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+      set owner {}
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          set owner NULL
+          break
+        }
+        foreach input [$net getITerms] {
+          if {![$input isInputSignal]} continue
+          set group [[$input getInst] getGroup]
+          if {$group eq "NULL" || [[$input getMTerm] getName] in {CLK SI SE}} {
+            set owner NULL
+            break
+          }
+          lappend owner $group
+        }
+      }
+      set owner [lsort -unique $owner]
+      if {[llength $owner] == 1 && $owner ne "NULL"} {
+        $owner addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  foreach group [$block getGroups] {
+    puts "regions: [llength [$group getInsts]] cells in [$group getName]"
+  }
+  puts "regions: $joined cells of logic joined their groups"
+}
+
 # clock trees
 # clk reaches the partitions' clock pins and the strip's registers. The partitions' views carry their own insertion
 # delay, so the tree delays the strip's registers by as much and they meet the partitions' registers in step.

@@ -1,7 +1,6 @@
 # Scan chain stitch
 # Each chain takes the scan flops of one clock port. The flops of a clock are cut by position into as many columns
-# as it has chains, and each chain runs up the west half of its column and down the east half, so that both ends
-# lie near the ports on the south edge.
+# as it has chains, and each chain runs along its column and back, so that both ends lie near each other.
 set block [ord::get_db_block]
 
 # the clock port behind a clock pin, through buffers, inverters and clock gates
@@ -109,11 +108,22 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     set column [lrange $members 0 [expr {$per_chain - 1}]]
     set members [lrange $members $per_chain end]
 
-    # order up the west half and down the east half
+    # order along the column's long side and back
+    # A tall column runs up its west half and down its east half, near the ports on the south edge. A column
+    # wider than tall, such as the top's strip, runs east along its south half and back west along its north half,
+    # so that each link stays short in x and a vertical cut meets the chain about twice.
     set half [expr {[llength $column] / 2}]
-    set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-    set order [concat $up $down]
+    set xs [lsort -integer [lmap entry $column {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $column {lindex $entry 2}]]
+    if {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0]} {
+      set by_height [lsort -integer -index 2 $column]
+      set out [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
+      set back [lsort -integer -decreasing -index 1 [lrange $by_height $half end]]
+    } else {
+      set out [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
+      set back [lsort -integer -decreasing -index 2 [lrange $column $half end]]
+    }
+    set order [concat $out $back]
 
     # No chain ends on a synchronizer's first stage, whose output must feed the second stage alone.
     if {[string match *first_stage* [lindex $order end 0]] && [llength $order] > 1} {
