@@ -242,21 +242,30 @@ and bank 1 in the right column with its pins facing west. All four macros' pins
 thus face the channel that holds the logic, and the engine's ports lie on its
 south edge at the channel's mouth. The lower macro of each column stands 0.96 um
 below the upper one, because both have a pin at their facing edges that the
-router cannot reach cleanly when they abut. Each engine's queue and record FIFO
-stand in the strip below its port mouth. The hash and dispatch take the vector
-from the predicate column at the strip's west end and feed all four queues, so
-the placer draws them toward the middle engines. The record merge tree and the
-match register stand at the east end, and the ring stop near the ring pins on
-the south edge.
+router cannot reach cleanly when they abut.
+
+The top's cells are placed from the data flow. Global placement holds each
+engine's request queue and record queue in a region of the strip under its
+port mouth, which is the span of its request and record ports. The hash and
+dispatch stand in a region between the predicate column and the first mouth,
+where the vector arrives, and the match output in a region between the last
+mouth and the match pins on the east edge. Each region holds its group's
+registers and the logic that feeds them alone, and the regions are released
+before legalization. The record arbiters, the configuration master and the
+ring stop are placed freely, and the ring stop comes to lie near the ring
+pins on the south edge.
 
 The partitions route on M1 to M6. The top routes on M1 to M7 and only on M7
 over the partitions. Every horizontal wire of the top therefore runs in the
-strip, and the strip's height is set by them, not by its cells: about 1,450
-nets cross it under the second engine, and a strip of 53.5 um offers some 2,100
-horizontal tracks on M2, M4 and M6. Above the strip the top has rows only in
-the west column, which joins the strip's supply under the predicate column. The
-top's M7 straps run on over every partition, and vias join them to the
-partition's M6 supply pins wherever they cross.
+strip. With the queues at their mouths, 505, 411 and 597 nets cross the strip
+just west of the ports of the second, third and fourth engine (run r22): the
+89-bit request bus from the dispatch, the 92-bit record buses on their way to
+the merge tree, and the configuration bus with its read data. The strip's
+height is set by the predicate column, which the die must hold together with
+the rows under it, so a lower strip gains at most 2.2 um. Above the strip the
+top has rows only in the west column, which joins the strip's supply under the
+predicate column. The top's M7 straps run on over every partition, and vias
+join them to the partition's M6 supply pins wherever they cross.
 
 Timing budgets
 --------------

@@ -5,11 +5,12 @@
 # four engines of 96.6 um with 6 um between them, and 6 um on the east for the match output's wires. Under the
 # engines lies the top's own strip of 198 rows (53.5 um), and the engines (191.7 um) stand on it. 8,120 sites by 908
 # rows give a 438.5 x 245.2 um core, and with 0.54 um margins a die of 439.6 x 246.2 um.
-# The strip carries every horizontal wire of the top, because only M7 crosses the partitions. About 1,450 nets
-# cross it under the second engine, against some 1,500 horizontal tracks in a strip of 38 um, which left global
-# routing with overflow there. The strip also runs under the predicate column, 22 rows high, so that the supply
-# of the west column and the M7 straps over the predicate join the rest of the grid. Both heights keep the
-# partitions' lower edges on the 48 nm grid that blocks snap to.
+# The strip carries every horizontal wire of the top, because only M7 crosses the partitions. With each queue held
+# at its engine's port mouth, 410 to 600 nets cross it under the second to fourth engine (run r22). The strip also
+# runs under the predicate column, 22 rows high, so that the supply of the west column and the M7 straps over the
+# predicate join the rest of the grid. Both heights keep the partitions' lower edges on the 48 nm grid that blocks
+# snap to. The die must hold the predicate column (238.4 um) and the rows under it, so a lower strip gains at most
+# 2.2 um (190 rows with 14 under the predicate), and at that height global routing still ended 2 to 64 tracks over.
 set core_rows 908
 set core_sites 8120
 set core_margin 0.54
@@ -112,6 +113,8 @@ proc place_regions {} {
   set core [ord::get_core_area]
   set bottom [lindex $core 1]
   set top [expr {$bottom + $strip_height - $macro_halo}]
+
+  # hold the queues under each port mouth
   set mouths {}
   for {set engine 0} {$engine < 4} {incr engine} {
     set left {}
@@ -128,9 +131,13 @@ proc place_regions {} {
     set queues [list [format {^u_dispatch\.g_queue\[%d\]\.} $engine] [format {^u_record_merge\.g_queue\[%d\]\.} $engine]]
     hold_group engine_$engine $queues $left $bottom $right $top
   }
+
+  # hold the dispatch and match output at the ends
   set predicate [ord::dbu_to_microns [[[$block findInst u_predicate] getBBox] xMax]]
   hold_group dispatch {{^u_dispatch\.(?!g_queue)}} [expr {$predicate + $macro_halo}] $bottom [lindex $mouths 0 0] $top
   hold_group match_output {{^u_record_merge\.u_match_output\.}} [lindex $mouths end 1] $bottom [lindex $core 2] $top
+
+  # add the logic of each group
   join_logic
 }
 
@@ -141,6 +148,8 @@ proc hold_group {name patterns left bottom right top} {
   odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $right] \
     [ord::microns_to_dbu $top]
   set group [odb::dbGroup_create $region $name]
+
+  # find the group's registers
   set count 0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
@@ -159,37 +168,41 @@ proc hold_group {name patterns left bottom right top} {
 proc join_logic {} {
   set block [ord::get_db_block]
   set joined 0
+
+  # join cone by cone until nothing changes
   set changed 1
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
-      set owner {}
+      set owners {}
+      set shared 0
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         set net [$output getNet]
         if {[llength [$net getBTerms]] > 0} {
-          set owner NULL
-          break
+          set shared 1
         }
         foreach input [$net getITerms] {
           if {![$input isInputSignal]} continue
           set group [[$input getInst] getGroup]
           if {$group eq "NULL" || [[$input getMTerm] getName] in {CLK SI SE}} {
-            set owner NULL
-            break
+            set shared 1
+          } else {
+            lappend owners $group
           }
-          lappend owner $group
         }
       }
-      set owner [lsort -unique $owner]
-      if {[llength $owner] == 1 && $owner ne "NULL"} {
-        $owner addInst $inst
+      set owners [lsort -unique $owners]
+      if {!$shared && [llength $owners] == 1} {
+        [lindex $owners 0] addInst $inst
         incr joined
         set changed 1
       }
     }
   }
+
+  # report the groups
   foreach group [$block getGroups] {
     puts "regions: [llength [$group getInsts]] cells in [$group getName]"
   }
