@@ -438,3 +438,53 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,157
      - 27,971
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, regions that held no queue, stopped
+     - 
+     - 
+     - 
+     - 188,072
+     - not routed
+     - 
+     - 
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, queues held at their mouths, strip 53.5 um (kept)
+     - +0.048
+     - 0
+     - +0.005
+     - 7
+     - not routed
+     - 83,148
+     - 27,826
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 51.3 um
+     - +0.034
+     - 0
+     - +0.005
+     - 15
+     - not routed
+     - 83,156
+     - 28,067
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 51.3 um, routability-driven placement
+     - +0.062
+     - 0
+     - +0.006
+     - 64
+     - not routed
+     - 83,178
+     - 28,141
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 51.3 um, arbiters and match output low
+     - +0.035
+     - 0
+     - +0.006
+     - 2
+     - not routed
+     - 83,175
+     - 28,049
