@@ -22,10 +22,12 @@ LATENCY = 0x07
 RESET_ON = 0x08
 RESET_OFF = 0x09
 FAIRNESS = 0x0A
+CONSECUTIVE = 0x0B
 RING = 0x11
 SECOND_WORD = 0x12
 RING_RESET = 0x13
 RING_IDLE = 0x14
+SAMPLE = 0x15
 SYNC = 0x20
 END = 0x21
 RECORD = 0x30
@@ -39,6 +41,11 @@ READY_HIGH = 0
 READY_RANDOM = 1
 READY_STRETCHES = 2
 READY_LOW_FIRST = 3
+
+# engine counter samples
+SAMPLE_START = 0
+SAMPLE_END = 1
+SAMPLE_REPORT = 2
 
 # window figures
 WINDOW_START = 0
@@ -167,6 +174,12 @@ class Case:
 
     def ring_idle(self, cycles):
         self.put(RING_IDLE, cycles)
+
+    def sample(self, kind, address=0, runs=0):
+        """Read a counter in mid-traffic, its value judged by the rate between two samples."""
+        self.put(SAMPLE, kind | (runs << 8), request_word(address) if kind != SAMPLE_REPORT else 0)
+        if kind != SAMPLE_REPORT:
+            self.ring_count += 1
 
     def sync(self):
         self.sync_count += 1
@@ -346,7 +359,31 @@ def hot_key():
         case.event(hot, 5000 + n)
     case.put(WINDOW, WINDOW_HOT)
     case.finish_phase()
+    hot_engine(case)
     case.write()
+
+
+def hot_engine(case):
+    """Every key to engine 0, its banks in turn in equal runs of one to seven events.
+
+    The ring side waits until the queues in front of the engine are full, then reads the engine's EVENTS
+    register twice about 1000 cycles apart, while the event side keeps the engine fed.
+    """
+    time = 9000
+    for runs in range(1, 8):
+        case.sync()
+        case.ring_idle(40)
+        case.sample(SAMPLE_START, 0x230)
+        case.ring_idle(112)
+        case.sample(SAMPLE_END, 0x230, runs)
+        for n in range(2000):
+            bank = (n // runs) % 2
+            row = ((n // (2 * runs)) * runs + n % runs) % 256
+            case.event(key_in(0, bank * 256 + row, 400 + runs), time)
+            time += 1
+        case.sync()
+    case.sample(SAMPLE_REPORT)
+    case.finish_phase()
 
 
 # 3. isolated events, latency from acceptance to record
@@ -451,6 +488,11 @@ def ring_reset():
     case.ring_read(0x17A)
     for address in (0x200, 0x310, 0x411, 0x520, 0x621, 0x103):
         case.ring_read(address)
+
+    # a reset at every ring cycle of a read, so one falls just after the acknowledge rises
+    for delay in range(1, 17):
+        case.ring_reset(request_word(0x001), delay=delay)
+        case.ring_read(0x17B)
     case.finish_phase()
     case.write()
 
@@ -621,6 +663,7 @@ def merge():
         case.event(key, base + 350, attribute_bits([2]), gap=3)
     case.finish_phase()
     many_accepts(case)
+    fifteen_records(case)
     case.write()
 
 
@@ -677,6 +720,30 @@ def many_accepts(case):
         bits = generator.sample(range(10), generator.choice([1, 1, 2, 3]))
         case.event(generator.choice(dense), time, attribute_bits(bits), gap=generator.choice([0, 0, 2]))
     case.finish_phase()
+
+
+def fifteen_records(case):
+    """One event reaches every accept state, and its fifteen records leave on consecutive cycles.
+
+    The events go to one engine at a time, far enough apart that no other record competes for the
+    match output.
+    """
+    clear_tables(case)
+    every = list(range(1, 16))
+    case.tables(ps={0: every}, transitions={0: every, **{s: [s] for s in every}}, accept=every,
+                window=1000)
+    case.sync()
+    case.put(CONSECUTIVE, 1)
+    keys = [key_in(e, 260 + 11 * e, 14) for e in range(4)]
+    time = 40000
+    for key in keys + keys:
+        time += 3
+        case.event(key, time, attribute_bits([0]), gap=40)
+    case.drain()
+    case.put(CONSECUTIVE, 0)
+    case.sync()
+    case.counters()
+    case.sync()
 
 
 # 8. expiry and the epoch rule (design review R3)

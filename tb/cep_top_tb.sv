@@ -37,10 +37,12 @@ module cep_top_tb;
   localparam logic [7:0] OP_RESET_ON = 8'h08;
   localparam logic [7:0] OP_RESET_OFF = 8'h09;
   localparam logic [7:0] OP_FAIRNESS = 8'h0A;
+  localparam logic [7:0] OP_CONSECUTIVE = 8'h0B;
   localparam logic [7:0] OP_RING = 8'h11;
   localparam logic [7:0] OP_SECOND_WORD = 8'h12;
   localparam logic [7:0] OP_RING_RESET = 8'h13;
   localparam logic [7:0] OP_RING_IDLE = 8'h14;
+  localparam logic [7:0] OP_SAMPLE = 8'h15;
   localparam logic [7:0] OP_SYNC = 8'h20;
   localparam logic [7:0] OP_END = 8'h21;
   localparam logic [7:0] OP_RECORD = 8'h30;
@@ -134,6 +136,13 @@ module cep_top_tb;
   bit check_fairness = 1'b0;
   int passed_by [4] = '{0, 0, 0, 0};
   int passed_max = 0;
+  bit check_consecutive = 1'b0;
+  int burst_engine = -1;
+  int burst_index = -1;
+  int burst_records = 0;
+  longint burst_first = 0;
+  longint burst_last = 0;
+  bit burst_broken = 1'b0;
 
   // ring side
   answer_t answers [$];
@@ -143,6 +152,9 @@ module cep_top_tb;
   bit after_ring_reset = 1'b0;
   logic [47:0] last_answer_data;
   bit answer_baseline = 1'b0;
+  logic [31:0] sample_count;
+  longint sample_edge;
+  longint engine_rate_min = -1;
 
   // meeting points of the two sides
   int event_sync = 0;
@@ -260,6 +272,8 @@ module cep_top_tb;
     seen_in_segment++;
     if (check_fairness)
       note_turn(engine, edge_number);
+    if (check_consecutive)
+      note_burst(engine, int'(head.index), edge_number);
     if (data[93:0] !== head.record[93:0] || data[127:94] !== '0)
       fail($sformatf("record of event %0d on engine %0d: expected %s, seen %s", head.index, engine, describe(head.record), describe(data)));
     if (measure_latency) begin
@@ -289,6 +303,33 @@ module cep_top_tb;
       if (passed_by[e] == FAIRNESS_LIMIT + 1)
         fail($sformatf("record of event %0d on engine %0d waits behind %0d records of other engines, more than %0d", expected[e][0].index, e, passed_by[e], FAIRNESS_LIMIT));
     end
+  endtask
+
+  // time the records of one event
+  task automatic note_burst(input int engine, input int index, input longint edge_number);
+    if (engine == burst_engine && index == burst_index) begin
+      if (edge_number != burst_last + 1 && !burst_broken) begin
+        fail($sformatf("record %0d of event %0d left %0d cycles after the one before it, not in the next cycle", burst_records, index, edge_number - burst_last));
+        burst_broken = 1'b1;
+      end
+      burst_records++;
+      burst_last = edge_number;
+    end else begin
+      close_burst();
+      burst_engine = engine;
+      burst_index = index;
+      burst_records = 1;
+      burst_first = edge_number;
+      burst_last = edge_number;
+      burst_broken = 1'b0;
+    end
+  endtask
+
+  task automatic close_burst();
+    if (burst_index >= 0)
+      $display("event %0d on engine %0d: %0d records over %0d cycles", burst_index, burst_engine, burst_records, burst_last - burst_first + 1);
+    burst_index = -1;
+    burst_engine = -1;
   endtask
 
   // ring answers
@@ -410,6 +451,11 @@ module cep_top_tb;
         OP_READY: begin
           ready_mode = int'(argument[7:0]);
           stretch_left = int'(argument[23:8]);
+        end
+        OP_CONSECUTIVE: begin
+          if (!argument[0])
+            close_burst();
+          check_consecutive = argument[0];
         end
         OP_FAIRNESS: begin
           check_fairness = argument[0];
@@ -539,6 +585,53 @@ module cep_top_tb;
       fail($sformatf("ring request %h: expected %s, seen %s", request, describe_answer(expected_answer), describe_answer(answer.word)));
   endtask
 
+  // Read an engine's EVENTS register in mid-traffic. The core edge count is taken at the ring edge
+  // that takes the request, so two samples give the events processed over the cycles between them.
+  task automatic ring_sample(input logic [23:0] argument, input logic [47:0] request);
+    longint taken_edge;
+    longint cycles;
+    longint value;
+    logic [31:0] count;
+    int waited = 0;
+    answer_t answer;
+    ring_in_data = request;
+    ring_in_valid = 1'b1;
+    ring_step();
+    taken_edge = edges;
+    ring_in_valid = 1'b0;
+    while (answers.size() == 0 && waited < RING_TIMEOUT) begin
+      ring_step();
+      waited++;
+    end
+    ring_accesses++;
+    if (answers.size() == 0) begin
+      fail($sformatf("no answer to ring request %h (%s)", request, describe_answer(request)));
+      return;
+    end
+    answer = answers.pop_front();
+    if (answer.word[47:32] !== request[47:32]) begin
+      fail($sformatf("ring request %h: expected a read answered with status 0, seen %s", request, describe_answer(answer.word)));
+      return;
+    end
+    if (argument[0] == 1'b0) begin
+      sample_count = answer.word[31:0];
+      sample_edge = taken_edge;
+    end else begin
+      cycles = taken_edge - sample_edge;
+      count = answer.word[31:0] - sample_count;
+      value = (1000 * longint'(count)) / cycles;
+      $display("[clk edge %0d] register %03h counted %0d events in %0d cycles, %0d per 1000, bank runs of %0d", edges, request[43:32], count, cycles, value, argument[15:8]);
+      if (engine_rate_min < 0 || value < engine_rate_min)
+        engine_rate_min = value;
+    end
+  endtask
+
+  task automatic report_engine_rate();
+    $display("FIGURE hot_engine_events_per_kcycle %0d", engine_rate_min);
+    if (engine_rate_min < longint'(ENGINE_EVENTS_PER_KCYCLE))
+      fail($sformatf("one engine processed %0d events per 1000 cycles, the specification states %0d", engine_rate_min, ENGINE_EVENTS_PER_KCYCLE));
+  endtask
+
   task automatic ring_side();
     int position = 0;
     logic [7:0] code;
@@ -566,7 +659,7 @@ module cep_top_tb;
           repeat (int'(argument[7:0]) - 1) ring_step();
           #2.0;
           ring_rst_n = 1'b0;
-          $display("[ring edge %0d] ring reset asserted after %0d ring accesses", ring_edges, ring_accesses);
+          $display("[ring edge %0d] ring reset asserted %0d ring cycles after the word, after %0d ring accesses", ring_edges, argument[7:0], ring_accesses);
           repeat (int'(argument[15:8])) ring_step();
           // an answer that came before the reset is allowed, one after it is not
           answers.delete();
@@ -584,6 +677,12 @@ module cep_top_tb;
         end
         OP_RING_IDLE:
           repeat (int'(argument)) ring_step();
+        OP_SAMPLE: begin
+          if (argument[1])
+            report_engine_rate();
+          else
+            ring_sample(argument, payload[47:0]);
+        end
         OP_SYNC: begin
           ring_sync = int'(argument);
           wait (event_sync >= int'(argument));
