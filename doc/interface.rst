@@ -85,7 +85,7 @@ Event ingress
 
 Timestamps must not decrease from one event to the next. The block sustains one
 event per clock while no engine is held, and one event per two clocks for a
-stream of one key. One engine alone sustains at least 810 events per 1000
+stream of one key. One engine alone sustains at least 875 events per 1000
 cycles while its events alternate between its two banks in equal runs of one to
 seven events.
 

@@ -108,12 +108,13 @@ Each boundary uses credits, because the stages behind each port do not stall.
    * - engine queue to engine input FIFO
      - 4
      - 4
-     - A hot key issues every second cycle, so four credits keep the FIFO from
-       running dry.
+     - The queue spends a returned credit in the cycle in which its return
+       flop is set, so four credits carry one event per cycle to one engine.
    * - engine records to record FIFO
      - 4
      - 4
-     - The match port carries one record per cycle for all engines.
+     - The sender spends a returned credit in the same way, so one engine can
+       send one record per cycle, which the match port carries.
 
 Engine
 ------

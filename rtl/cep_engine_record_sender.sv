@@ -90,10 +90,16 @@ module cep_engine_record_sender #(
     pick_record = {count, start, state};
   endfunction
 
-  assign credit_available = credit != 3'd0;
+  // spend a returned credit at once
+  // A credit is spent in the cycle in which its return flop is set, so the four credits cover the
+  // four-cycle round trip. Each credit is in the counter, in flight or returning, so the counter
+  // never exceeds four.
+  assign credit_available = credit != 3'd0 || credit_return;
 
   // stall on a busy holding register
   // The busy flop is the holding register's state one cycle ahead, so the stall is one gate deep.
+  // It counts on the counter alone, not on a credit that returns in the next cycle, because that
+  // comes from the port. The stall is then at worst one cycle longer than needed, never shorter.
   assign stall = d_valid && d_has_records && busy;
   assign take = d_valid && d_has_records && !stall;
   assign send = credit_available && (hold_any || take);

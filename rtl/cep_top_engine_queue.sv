@@ -38,7 +38,10 @@ module cep_top_engine_queue (
   );
 
   // send the head against a credit
-  assign send = head_valid && credits != 3'd0;
+  // A credit is spent in the cycle in which its return flop is set, so the four credits cover the
+  // four-cycle round trip. Each credit is in the counter, in flight or returning, so the counter
+  // never exceeds four.
+  assign send = head_valid && (credits != 3'd0 || credit_return);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,7 +19,7 @@ module cep_top_tb;
 
   // One engine alone sustains this many events per 1000 cycles while its events alternate between its
   // banks in equal runs of up to seven.
-  localparam int ENGINE_EVENTS_PER_KCYCLE = 810;
+  localparam int ENGINE_EVENTS_PER_KCYCLE = 875;
 
   // A record counts as waiting in the block once its event was taken FAIRNESS_WAIT cycles ago. The
   // specification then lets at most FAIRNESS_LIMIT records of other engines leave before it.
