@@ -44,12 +44,14 @@ working through a core reset, and answers every access that arrives during it
 with status 1 (core in reset) without changing any register.
 
 A ring reset (``ring_rst_n`` low) returns the ring stop to idle and drops the
-access that it holds, without an answer. That access may or may not have taken
-effect in the core. The core and its traffic are not affected. After the ring
-reset, the stop waits until the core has finished with the dropped access
-before it starts the next one. A word that arrives in the first cycle after
-``ring_rst_n`` rises, while the stop is still in its synchronized reset, is
-held and carried out once the stop leaves reset.
+access that it holds, without an answer. ``ring_out_valid`` falls as soon as
+``ring_rst_n`` falls, also when an answer is already on the port, and no answer
+leaves until the first access after the reset is answered. The dropped access
+may or may not have taken effect in the core. The core and its traffic are not
+affected. After the ring reset, the stop waits until the core has finished with
+the dropped access before it starts the next one. A word that arrives in the
+first cycle after ``ring_rst_n`` rises, while the stop is still in its
+synchronized reset, is held and carried out once the stop leaves reset.
 
 Event ingress
 -------------

@@ -199,10 +199,12 @@ register's reset is active.
 
 Each domain has a two-flop reset synchronizer, and the partitions get the
 synchronized core reset through one flop each, so all levels leave reset in the
-same cycle. ASAP7's scan flops have no asynchronous reset, so only three port
+same cycle. ASAP7's scan flops have no asynchronous reset, so only four port
 handshakes clear asynchronously from their pins: ``evt_tready``,
-``match_tvalid`` and the ring stop's input register. Because of this no port
-accepts a transfer while the logic behind it is in reset.
+``match_tvalid``, the ring stop's input register and ``ring_out_valid``. The
+ring stop answers only while its input register holds the word, so no answer
+is formed after ``ring_rst_n`` falls. Because of this no port transfers while
+the logic behind it is in reset.
 
 The ring stop crosses to the core with a four-phase request and acknowledge,
 each through a two-flop synchronizer. The request word is held while the request

@@ -33,7 +33,10 @@ module cep_ring_stop (
   // Take a word only while the request is low, so that the word stays stable while the core may read
   // it, also when a ring reset clears the valid flop in the middle of an access.
   assign capture = ring_in_valid && !word_valid && !request;
-  assign answer = request && ack_sync;
+
+  // Answer only while the valid flop holds the word. The pin clears it at once, while the request
+  // falls only with the synchronized reset, two edges later.
+  assign answer = request && ack_sync && word_valid;
   assign dropped = ring_in_valid && word_valid;
 
   // The valid flop leaves reset on the pin, so a word that arrives while the stop is still in its
@@ -75,16 +78,21 @@ module cep_ring_stop (
       overrun <= 1'b1;
   end
 
+  // Clear the answer valid at once from the reset pin, so that an answer already on the port is
+  // withdrawn when the ring enters reset.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      ring_out_valid <= 1'b0;
+    else
+      ring_out_valid <= answer;
+  end
+
   // send the answer word
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
-      ring_out_valid <= 1'b0;
+    if (!ring_reset_n)
       ring_out_data <= '0;
-    end else begin
-      ring_out_valid <= answer;
-      if (answer)
-        ring_out_data <= {request_write, overrun || dropped, answer_status, request_address, answer_data};
-    end
+    else if (answer)
+      ring_out_data <= {request_write, overrun || dropped, answer_status, request_address, answer_data};
   end
 
 endmodule
