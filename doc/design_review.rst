@@ -4,6 +4,11 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan and the requirements
 alone. Rows L1 to L3 record changes that the layout runs forced on the plan.
+Rows C1 to C3 come from a review of the changed plan (expiry epochs, the record
+stall, the write buffer's issue hold, six run slots, the outlines and the strip,
+the ring port rule and revision B), made from the requirements, the plan, the
+interface guide and this table, with the RTL read only where they left a case
+open.
 They come from the run records and have not yet been reviewed by readers
 outside the work. Each finding below gives the case that failed, its severity, what was
 changed, and the test or run that covers it. Bench runs are named by their
@@ -161,3 +166,43 @@ changed, and the test or run that covers it. Bench runs are named by their
      - ``RUN_SLOTS`` is 6, the count nearest the plan within the accepted 6 to
        8.
      - run r01 (cell counts at 6, 7 and 8)
+   * - C1
+     - Every event of a stretch goes to one engine. The engine queue spends a
+       credit at edge ``n``, the engine takes the request at ``n + 1`` and
+       returns the credit at ``n + 2``, the top's return flop is set at
+       ``n + 3`` and its counter at ``n + 4``, and the credit is spent again at
+       ``n + 5``. Four credits carry four requests in five cycles, so the
+       engine takes at most 800 events per 1000 cycles against the 810 of the
+       interface guide, and a longer stretch fills its queue and holds the
+       dispatch for every engine. The record link has the same loop, so the
+       15 records of one event leave over 18 cycles.
+     - medium
+     - Both senders spend a credit in the cycle in which its return flop is
+       set, so four credits cover the four-cycle round trip and no logic
+       stands behind a partition port. One engine now takes at least 875
+       events per 1000 cycles, which the interface guide states.
+     - bench ``hot_key`` (engine 0's ``EVENTS`` over 1000 cycles, bank runs
+       of one to seven), ``merge`` (15 records on consecutive cycles), run r21
+   * - C2
+     - An access is in progress and the synchronized acknowledge rises at ring
+       edge ``k``. ``ring_rst_n`` falls before edge ``k + 1`` and clears the
+       input valid flop at once, but the request and ``ring_out_valid`` follow
+       only the synchronized reset, so an answer leaves at ``k + 1`` while the
+       ring is in reset. An answer already on the port when the reset falls
+       also stays there for the rest of its cycle.
+     - low
+     - The answer is formed only while the input valid flop holds the word,
+       and ``ring_out_valid`` clears asynchronously from ``ring_rst_n``.
+     - bench ``ring_reset`` (a reset at every ring cycle of a read), run r21
+   * - C3
+     - Revision B loads repeat-cap flops behind the ``CONTROL`` register's
+       clock gate from ``cfg_wdata[31:24]``. The gate opens during a core
+       reset and the configuration master's write data are not reset, so after
+       a write of ``CONTROL`` = 0x0500_0100, a core reset of four cycles and a
+       read of ``CONTROL``, bits 31:24 read 5 where zero (no cap) is required.
+     - medium
+     - A rule in the interface guide: every revision-B register bit reads zero
+       after a core reset, and zero means no cap. The design that meets it
+       belongs to revision B.
+     - a revision-B bench case (cap written, core reset, ``CONTROL`` read
+       back), not written yet
