@@ -438,3 +438,13 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,157
      - 27,971
+   * - `r21 <r21_review_fixes.rst>`_
+     - ``cep_top``, ``cep_engine``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
