@@ -61,7 +61,7 @@ set_output_delay {*}$core -min 0 [get_ports {match_tvalid match_tdata*}]
 
 # register ring, 40% of the ring period outside
 # ring_rst_n is released synchronously to ring_clk, so it is timed like the ring data, for recovery and removal at
-# the ring input register.
+# the ring input register and at ring_out_valid.
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_* ring_rst_n}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
