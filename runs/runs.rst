@@ -438,6 +438,16 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,157
      - 27,971
+   * - `r21 <r21_review_fixes.rst>`_
+     - ``cep_top``, ``cep_engine``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - `r22 <r22_top_strip.rst>`_
      - ``cep_top``
      - global route, regions that held no queue, stopped
