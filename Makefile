@@ -120,9 +120,11 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 include mk/handoff.mk
 
 # sign-off of a level, the partitions before the top
+# The whole run writes its figures to runs/signoff.csv, which later runs are held to.
+SIGNOFF_FLAGS ?= --record
 define signoff_rules
 $(1)-signoff: $(BUILD)/$(1)/9_final.gds $(if $(filter $(1),$(PARTITIONS)),,$(foreach block,$(PARTITIONS),$(block)-signoff))
-	signoff run signoff/$(1).toml -j $(THREADS)
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -131,9 +133,9 @@ views: $(foreach level,$(LEVELS),$(level)-views)
 route: $(foreach level,$(LEVELS),$(level)-final)
 gds: $(foreach level,$(LEVELS),$(level)-gds)
 handoff: $$(addsuffix -handoff,$$(HANDOFF_ENTRIES))
-# every level to GDS and its sign-off, then the own checks on the routed levels
+# every level to GDS and its sign-off, then the hand-off views and the own checks on the routed levels
 signoff: $(foreach level,$(LEVELS),$(level)-signoff)
-	$(MAKE) checks check-flat SCAN_STAGE=9_final
+	$(MAKE) handoff checks check-flat SCAN_STAGE=9_final
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 all: gds views
