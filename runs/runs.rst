@@ -498,3 +498,13 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - not routed
      - 83,175
      - 28,049
+   * - `r23 <r23_revb_patch.rst>`_
+     - ``cep_engine``, revision B
+     - synthesis, bench and mutants of the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,013
+     - 22,129
