@@ -4,13 +4,11 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and again later from the plan and the requirements
 alone. Rows L1 to L3 record changes that the layout runs forced on the plan.
-Rows C1 to C3 come from a review of the changed plan (expiry epochs, the record
-stall, the write buffer's issue hold, six run slots, the outlines and the strip,
-the ring port rule and revision B), made from the requirements, the plan, the
-interface guide and this table, with the RTL read only where they left a case
-open.
-They come from the run records and have not yet been reviewed by readers
-outside the work. Each finding below gives the case that failed, its severity, what was
+They come from the run records. Rows C1 to C3 come from a review of the changed
+plan (expiry epochs, the record stall, the write buffer's issue hold, six run
+slots, the outlines and the strip, the ring port rule and revision B), made
+from the requirements, the plan, the interface guide and this table, with the
+RTL read only where they left a case open. Each finding below gives the case that failed, its severity, what was
 changed, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument. A row whose cover does not exist yet says so.
 
@@ -151,9 +149,12 @@ changed, and the test or run that covers it. Bench runs are named by their
        the top runs there, since only M7 may cross a partition, and global
        routing overflowed by about 410,000 tracks.
      - high
-     - The strip is 53.5 um high and the die 439.6 x 246.2 um. About 1,450
-       nets cross the strip under the second engine.
-     - run r14, routing and DRC of the top's sign-off
+     - The strip is 53.5 um high and the die 439.6 x 246.2 um. With each
+       engine's queues held at its port mouth and the dispatch at the strip's
+       west end, 505 nets cross the strip under the second engine (1,212
+       before). A lower strip still overflowed, and the predicate column sets
+       a floor of 51.3 um.
+     - runs r14 and r22, routing and DRC of the top's sign-off
    * - L2
      - The engine at 22,300 cells does not fit 89 x 178 um at 52% starting
        utilization.
@@ -202,7 +203,8 @@ changed, and the test or run that covers it. Bench runs are named by their
        read of ``CONTROL``, bits 31:24 read 5 where zero (no cap) is required.
      - medium
      - A rule in the interface guide: every revision-B register bit reads zero
-       after a core reset, and zero means no cap. The design that meets it
-       belongs to revision B.
-     - a revision-B bench case (cap written, core reset, ``CONTROL`` read
-       back), not written yet
+       after a core reset, and zero means no cap. Revision B's patch forces
+       the cap's data to zero while ``rst_n`` is low, so the open gate loads
+       zero.
+     - revision-B bench ``revb_core_reset`` (cap written, core reset,
+       ``CONTROL`` read back, then forks past the old cap), run r23
