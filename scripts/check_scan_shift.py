@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan shift simulation of the placed levels
 import argparse
+import hashlib
 import os
 import re
 import shutil
@@ -49,11 +50,17 @@ def snapshot(build, level, work, stage):
         if not os.path.exists(source):
             fail(f"{source} is missing")
 
-    # The stitching report must come from the run that placed the DEF.
-    report_time = os.path.getmtime(os.path.join(build, level, "4_gplace.log"))
-    layout_time = os.path.getmtime(os.path.join(build, level, f"{stage}.def"))
-    if report_time > layout_time:
-        fail(f"{build}/{level}/4_gplace.log is newer than its {stage}.def, so the flow is rebuilding {level}")
+    # The stitching report must come from the run that placed the DEF. That run wrote the global placement
+    # beside the report, and the placement stage's stamp holds the sum of the global placement it started from.
+    placement = os.path.join(build, level, "4_gplace.odb")
+    stamp = os.path.join(build, level, "5_place.sha")
+    if not os.path.exists(placement) or not os.path.exists(stamp):
+        fail(f"{placement} or {stamp} is missing")
+    with open(placement, "rb") as handle:
+        placement_sum = hashlib.sha256(handle.read()).hexdigest()
+    stamped = [line.split()[0] for line in open(stamp) if line.split() and line.split()[-1].endswith("/4_gplace.odb")]
+    if stamped != [placement_sum]:
+        fail(f"{placement} is not the global placement that {level}'s later stages were built from")
 
     for name in names:
         source = os.path.join(build, level, name)
