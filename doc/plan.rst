@@ -420,8 +420,8 @@ Size as placed
 --------------
 
 The requirements count about 111,000 cells as placed. The routed levels of
-revision A, as signed off in runs r16 (engine), r18 (predicate) and r20 (top),
-hold 151,642 placed standard cells. ``python3 scripts/count_cells.py build``
+revision A, as signed off from a clean checkout in run r25, hold 151,279
+placed standard cells. ``python3 scripts/count_cells.py build``
 counts them from each level's routed DEF. It leaves out the taps
 (``TAPCELL_ASAP7_75t_R``), the fill (``FILLER*`` and ``FILLERxp5*`` of every
 threshold) and any decap (``DECAP*``, which the flow does not place), and it
@@ -441,11 +441,11 @@ partitions.
      - Placed in the block
    * - ``cep_engine``
      - 20,000
-     - 22,319
-     - 26,136
+     - 21,682
+     - 26,051
      - 6,412
      - 4
-     - 104,544
+     - 104,204
    * - ``cep_predicate``
      - 19,000
      - 14,509
@@ -455,21 +455,21 @@ partitions.
      - 19,127
    * - ``cep_top``
      - 12,000
-     - 24,144
-     - 27,971
+     - 24,044
+     - 27,948
      - 7,039
      - 1
-     - 27,971
+     - 27,948
    * - block
      - 111,000
-     - 127,929
+     - 125,281
      - 
      - 
      - 
-     - 151,642
+     - 151,279
 
-The block is 37% larger than the requirements' count. Clock trees, port
-buffers and timing repair add 17% to the engine, 32% to the predicate column
+The block is 36% larger than the requirements' count. Clock trees, port
+buffers and timing repair add 20% to the engine, 32% to the predicate column
 and 16% to the top between synthesis and routing. The corrected size of each
 level is its placed count.
 
@@ -481,9 +481,9 @@ level is its placed count.
      - Reason
    * - ``cep_engine``
      - 26,100 cells
-     - Six run slots take the synthesized engine to 22,300 cells, the count
-       nearest the estimate (see Engine). The layout adds 3,800 more, among
-       them 1,574 hold buffers and 654 clock buffers.
+     - Six run slots take the synthesized engine to about 22,000 cells, the
+       count nearest the estimate (see Engine). The layout adds 4,400 more, among
+       them 1,949 hold buffers and 597 clock buffers (run r25).
    * - ``cep_predicate``
      - 19,100 cells
      - Synthesis gives 14,500 cells, and the layout adds 4,600, among them
@@ -500,4 +500,4 @@ level is its placed count.
        5,081 select cells (``AO32x1``) load these flops, so the storage is
        about 11,300 cells, nearly the 12,100 by which synthesis exceeds
        the estimate (counted once from the netlist of run r20). The layout
-       adds 3,800 cells, 2,537 of them setup buffers.
+       adds 3,900 cells, 2,360 of them setup buffers (run r25).

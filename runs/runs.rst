@@ -508,3 +508,33 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 
      - 9,013
      - 22,129
+   * - `r25 <r25_clean_signoff.rst>`_
+     - ``cep_engine``
+     - sign-off from a clean checkout: PASS
+     - +0.061
+     - 0
+     - +0.003
+     - 2
+     - 0
+     - 9,986
+     - 26,051
+   * - `r25 <r25_clean_signoff.rst>`_
+     - ``cep_predicate``
+     - sign-off from a clean checkout: PASS
+     - +0.049
+     - 0
+     - +0.007
+     - 4,651
+     - 0
+     - 2,835
+     - 19,127
+   * - `r25 <r25_clean_signoff.rst>`_
+     - ``cep_top``
+     - sign-off from a clean checkout: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948

@@ -1,22 +1,24 @@
 name,figure,value
-cep_engine,bench_engine_events_per_kcycle,823
+cep_engine,bench_engine_events_per_kcycle,899
 cep_engine,bench_events_per_kcycle,1000
+cep_engine,bench_hot_engine_events_per_kcycle,875
 cep_engine,bench_hot_events_per_kcycle,515
 cep_engine,bench_latency,15
-cep_engine,cell_area_um2,4349.16
+cep_engine,cell_area_um2,4368.14
 cep_engine,core_area_um2,18198.9
 cep_engine,die_area_um2,18509
 cep_engine,excepted_endpoints,0
 cep_engine,exceptions,1
-cep_engine,hold_slack_ns,0.004543
+cep_engine,hold_slack_ns,0.002896
 cep_engine,period_ns,1.176
-cep_engine,power_mw,29.274
-cep_engine,setup_slack_ns,0.114295
-cep_engine,synth_cells,22319
+cep_engine,power_mw,29.2932
+cep_engine,setup_slack_ns,0.061269
+cep_engine,synth_cells,21682
 cep_engine,timed_endpoints,27002
-cep_engine,wire_length_um,206108
-cep_predicate,bench_engine_events_per_kcycle,823
+cep_engine,wire_length_um,205520
+cep_predicate,bench_engine_events_per_kcycle,899
 cep_predicate,bench_events_per_kcycle,1000
+cep_predicate,bench_hot_engine_events_per_kcycle,875
 cep_predicate,bench_hot_events_per_kcycle,515
 cep_predicate,bench_latency,15
 cep_predicate,cell_area_um2,2834.92
@@ -31,20 +33,21 @@ cep_predicate,setup_slack_ns,0.049274
 cep_predicate,synth_cells,14509
 cep_predicate,timed_endpoints,14816
 cep_predicate,wire_length_um,172283
-cep_top,bench_engine_events_per_kcycle,823
+cep_top,bench_engine_events_per_kcycle,899
 cep_top,bench_events_per_kcycle,1000
+cep_top,bench_hot_engine_events_per_kcycle,875
 cep_top,bench_hot_events_per_kcycle,515
 cep_top,bench_latency,15
-cep_top,cell_area_um2,4529.99
+cep_top,cell_area_um2,4523.96
 cep_top,core_area_um2,107498
 cep_top,die_area_um2,108237
 cep_top,excepted_endpoints,492
 cep_top,exceptions,5
-cep_top,hold_slack_ns,0.005407
+cep_top,hold_slack_ns,0.004269
 cep_top,max_delays_ns,1.176
 cep_top,period_ns,1.176
-cep_top,power_mw,132.799
-cep_top,setup_slack_ns,0.065804
-cep_top,synth_cells,24144
+cep_top,power_mw,132.9
+cep_top,setup_slack_ns,0.075371
+cep_top,synth_cells,24044
 cep_top,timed_endpoints,30038
-cep_top,wire_length_um,404596
+cep_top,wire_length_um,335792
