@@ -108,12 +108,13 @@ Each boundary uses credits, because the stages behind each port do not stall.
    * - engine queue to engine input FIFO
      - 4
      - 4
-     - A hot key issues every second cycle, so four credits keep the FIFO from
-       running dry.
+     - The queue spends a returned credit in the cycle in which its return
+       flop is set, so four credits carry one event per cycle to one engine.
    * - engine records to record FIFO
      - 4
      - 4
-     - The match port carries one record per cycle for all engines.
+     - The sender spends a returned credit in the same way, so one engine can
+       send one record per cycle, which the match port carries.
 
 Engine
 ------
@@ -198,10 +199,12 @@ register's reset is active.
 
 Each domain has a two-flop reset synchronizer, and the partitions get the
 synchronized core reset through one flop each, so all levels leave reset in the
-same cycle. ASAP7's scan flops have no asynchronous reset, so only three port
+same cycle. ASAP7's scan flops have no asynchronous reset, so only four port
 handshakes clear asynchronously from their pins: ``evt_tready``,
-``match_tvalid`` and the ring stop's input register. Because of this no port
-accepts a transfer while the logic behind it is in reset.
+``match_tvalid``, the ring stop's input register and ``ring_out_valid``. The
+ring stop answers only while its input register holds the word, so no answer
+is formed after ``ring_rst_n`` falls. Because of this no port transfers while
+the logic behind it is in reset.
 
 The ring stop crosses to the core with a four-phase request and acknowledge,
 each through a two-flop synchronizer. The request word is held while the request
@@ -242,21 +245,30 @@ and bank 1 in the right column with its pins facing west. All four macros' pins
 thus face the channel that holds the logic, and the engine's ports lie on its
 south edge at the channel's mouth. The lower macro of each column stands 0.96 um
 below the upper one, because both have a pin at their facing edges that the
-router cannot reach cleanly when they abut. Each engine's queue and record FIFO
-stand in the strip below its port mouth. The hash and dispatch take the vector
-from the predicate column at the strip's west end and feed all four queues, so
-the placer draws them toward the middle engines. The record merge tree and the
-match register stand at the east end, and the ring stop near the ring pins on
-the south edge.
+router cannot reach cleanly when they abut.
+
+The top's cells are placed from the data flow. Global placement holds each
+engine's request queue and record queue in a region of the strip under its
+port mouth, which is the span of its request and record ports. The hash and
+dispatch stand in a region between the predicate column and the first mouth,
+where the vector arrives, and the match output in a region between the last
+mouth and the match pins on the east edge. Each region holds its group's
+registers and the logic that feeds them alone, and the regions are released
+before legalization. The record arbiters, the configuration master and the
+ring stop are placed freely, and the ring stop comes to lie near the ring
+pins on the south edge.
 
 The partitions route on M1 to M6. The top routes on M1 to M7 and only on M7
 over the partitions. Every horizontal wire of the top therefore runs in the
-strip, and the strip's height is set by them, not by its cells: about 1,450
-nets cross it under the second engine, and a strip of 53.5 um offers some 2,100
-horizontal tracks on M2, M4 and M6. Above the strip the top has rows only in
-the west column, which joins the strip's supply under the predicate column. The
-top's M7 straps run on over every partition, and vias join them to the
-partition's M6 supply pins wherever they cross.
+strip. With the queues at their mouths, 505, 411 and 597 nets cross the strip
+just west of the ports of the second, third and fourth engine (run r22): the
+89-bit request bus from the dispatch, the 92-bit record buses on their way to
+the merge tree, and the configuration bus with its read data. The strip's
+height is set by the predicate column, which the die must hold together with
+the rows under it, so a lower strip gains at most 2.2 um. Above the strip the
+top has rows only in the west column, which joins the strip's supply under the
+predicate column. The top's M7 straps run on over every partition, and vias
+join them to the partition's M6 supply pins wherever they cross.
 
 Timing budgets
 --------------
@@ -403,3 +415,89 @@ a failing test, and its run record names it. The outlines at freeze are these.
      - 438.480 x 245.160
      - (partitions as blocks)
      - 77.4% with the partitions
+
+Size as placed
+--------------
+
+The requirements count about 111,000 cells as placed. The routed levels of
+revision A, as signed off from a clean checkout in run r25, hold 151,279
+placed standard cells. ``python3 scripts/count_cells.py build``
+counts them from each level's routed DEF. It leaves out the taps
+(``TAPCELL_ASAP7_75t_R``), the fill (``FILLER*`` and ``FILLERxp5*`` of every
+threshold) and any decap (``DECAP*``, which the flow does not place), and it
+counts each partition as often as the top holds it. The synthesized counts are
+the standard cells of each level's synthesized netlist, without the macros and
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed
+     - Flops
+     - Copies
+     - Placed in the block
+   * - ``cep_engine``
+     - 20,000
+     - 21,682
+     - 26,051
+     - 6,412
+     - 4
+     - 104,204
+   * - ``cep_predicate``
+     - 19,000
+     - 14,509
+     - 19,127
+     - 3,637
+     - 1
+     - 19,127
+   * - ``cep_top``
+     - 12,000
+     - 24,044
+     - 27,948
+     - 7,039
+     - 1
+     - 27,948
+   * - block
+     - 111,000
+     - 125,281
+     - 
+     - 
+     - 
+     - 151,279
+
+The block is 36% larger than the requirements' count. Clock trees, port
+buffers and timing repair add 20% to the engine, 32% to the predicate column
+and 16% to the top between synthesis and routing. The corrected size of each
+level is its placed count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corrected size
+     - Reason
+   * - ``cep_engine``
+     - 26,100 cells
+     - Six run slots take the synthesized engine to about 22,000 cells, the
+       count nearest the estimate (see Engine). The layout adds 4,400 more, among
+       them 1,949 hold buffers and 597 clock buffers (run r25).
+   * - ``cep_predicate``
+     - 19,100 cells
+     - Synthesis gives 14,500 cells, and the layout adds 4,600, among them
+       1,893 hold buffers and 1,885 setup buffers. The event inputs keep 20 ps
+       of hold in hand for the top (run r15), and scan inputs fed from a
+       neighbouring flop needed a hold ECO (run r18). The estimate holds as
+       placed.
+   * - ``cep_top``
+     - 28,000 cells
+     - Queue storage makes up the excess over the estimate. 6,245 of the
+       top's 7,039 flops hold queue entries: 1,105 in the dispatch FIFO of 12
+       entries, 816 in each of the four engine queues of 8 entries and 469 in
+       each of the four record queues of 4 entries. In the synthesized netlist
+       5,081 select cells (``AO32x1``) load these flops, so the storage is
+       about 11,300 cells, nearly the 12,100 by which synthesis exceeds
+       the estimate (counted once from the netlist of run r20). The layout
+       adds 3,900 cells, 2,360 of them setup buffers (run r25).

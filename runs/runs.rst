@@ -438,6 +438,66 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,157
      - 27,971
+   * - `r21 <r21_review_fixes.rst>`_
+     - ``cep_top``, ``cep_engine``
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, regions that held no queue, stopped
+     - 
+     - 
+     - 
+     - 188,072
+     - not routed
+     - 
+     - 
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, queues held at their mouths, strip 53.5 um (kept)
+     - +0.048
+     - 0
+     - +0.005
+     - 7
+     - not routed
+     - 83,148
+     - 27,826
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 51.3 um
+     - +0.034
+     - 0
+     - +0.005
+     - 15
+     - not routed
+     - 83,156
+     - 28,067
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 51.3 um, routability-driven placement
+     - +0.062
+     - 0
+     - +0.006
+     - 64
+     - not routed
+     - 83,178
+     - 28,141
+   * - `r22 <r22_top_strip.rst>`_
+     - ``cep_top``
+     - global route, strip 51.3 um, arbiters and match output low
+     - +0.035
+     - 0
+     - +0.006
+     - 2
+     - not routed
+     - 83,175
+     - 28,049
    * - `r23 <r23_revb_patch.rst>`_
      - ``cep_engine``, revision B
      - synthesis, bench and mutants of the patched RTL
@@ -448,3 +508,33 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 
      - 9,013
      - 22,129
+   * - `r25 <r25_clean_signoff.rst>`_
+     - ``cep_engine``
+     - sign-off from a clean checkout: PASS
+     - +0.061
+     - 0
+     - +0.003
+     - 2
+     - 0
+     - 9,986
+     - 26,051
+   * - `r25 <r25_clean_signoff.rst>`_
+     - ``cep_predicate``
+     - sign-off from a clean checkout: PASS
+     - +0.049
+     - 0
+     - +0.007
+     - 4,651
+     - 0
+     - 2,835
+     - 19,127
+   * - `r25 <r25_clean_signoff.rst>`_
+     - ``cep_top``
+     - sign-off from a clean checkout: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948
