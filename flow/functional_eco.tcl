@@ -451,18 +451,16 @@ foreach entry $new_flops {
   puts "eco: [$inst getName] joins scan chain [dict get $chain_of $best] before [$best getName]"
 }
 
-# check the chains again and write their lengths
-set report [open $build/eco_scan.rpt w]
+# check the chains again and note their lengths
+set chain_lines {}
 dict for {chain flops} [trace_chains] {
   set expected [expr {[llength [dict get $chains $chain]] + ([dict exists $inserted $chain] ? [dict get $inserted $chain] : 0)}]
   if {[llength $flops] != $expected} {
     error "eco: scan chain $chain holds [llength $flops] flops, not $expected"
   }
-  set line "scan: chain $chain on [dict get $scan_chains $chain] from scan_in\[$chain\] through [llength $flops] flops to scan_out\[$chain\]"
-  puts $report $line
-  puts $line
+  lappend chain_lines "scan: chain $chain on [dict get $scan_chains $chain] from scan_in\[$chain\] through [llength $flops] flops to scan_out\[$chain\]"
+  puts [lindex $chain_lines end]
 }
-close $report
 
 # route the new nets globally, so that repair sees their wires
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
@@ -635,6 +633,12 @@ puts "summary eco added $added_cells removed $removed_cells moved [llength $move
 # save before extraction, which drops the router's patches
 save_stage 9_final
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/9_final.v
+
+# write the chain lengths with the sum of the DEF that they belong to, for the scan shift check
+set report [open $build/eco_scan.rpt w]
+puts $report [join $chain_lines \n]
+puts $report "scan: layout 9_final.def sha256 [lindex [exec sha256sum $build/9_final.def] 0]"
+close $report
 
 # extracted wires at each corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

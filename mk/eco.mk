@@ -7,7 +7,7 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7
 ECO_VIEWS := $(ECO)/cep_engine.lef $(foreach corner,$(CORNERS),$(ECO)/cep_engine_$(corner).lib)
 
 .PHONY: cep_engine_revb-patch cep_engine_revb-eco cep_engine_revb-gds cep_engine_revb-views cep_engine_revb-equiv \
-  cep_engine_revb-signoff cep_top_revb-gds cep_top_revb-signoff revb-signoff check-cap-pins check-cap-pins-bad check-eco-supply check-eco-supply-bad check-scan-revb check-flat-revb
+  cep_engine_revb-signoff cep_top_revb-gds cep_top_revb-views cep_top_revb-signoff revb-signoff check-cap-pins check-cap-pins-bad check-eco-supply check-eco-supply-bad check-scan-revb check-flat-revb
 
 # logic patch: the registers whose inputs the patched RTL changes, and the logic behind them
 $(ECO)/eco_patch.sha: FORCE | $(ECO_START) $(ECO)/1_synth.v
@@ -64,6 +64,24 @@ $(TOP_REVB)/9_final.gds: $(BUILD)/cep_top/9_final.odb flow/gds_merge.py $(ECO)/9
 	  -rd gds="$(KIT_GDS) $(ECO)/9_final.gds $(BUILD)/cep_predicate/9_final.gds" 2>&1 | tee $(TOP_REVB)/gds.log
 cep_top_revb-gds: $(TOP_REVB)/9_final.gds
 
+# the top's routed layout in the flow's names, and its views with revision B's engine inside
+# The views session reads the partitions from a folder of links, in which cep_engine is revision B's.
+TOP_REVB_VIEWS := $(TOP_REVB)/cep_top.lef $(foreach corner,$(CORNERS),$(TOP_REVB)/cep_top_$(corner).lib)
+$(addprefix $(TOP_REVB)/9_final.,odb def v spef) &: $(addprefix $(BUILD)/cep_top/9_final.,odb def v spef)
+	@mkdir -p $(TOP_REVB)
+	cp $^ $(TOP_REVB)/
+$(TOP_REVB_VIEWS) &: $(TOP_REVB)/9_final.odb $(ECO_VIEWS) flow/views.tcl sdc/cep_top.sdc
+	mkdir -p $(TOP_REVB)/blocks
+	ln -sfn ../../cep_engine_revb $(TOP_REVB)/blocks/cep_engine
+	ln -sfn ../../cep_predicate $(TOP_REVB)/blocks/cep_predicate
+	$(foreach corner,$(CORNERS),BLOCKS="$(PARTITIONS)" BLOCK_DIR=$(TOP_REVB)/blocks CORNER=$(corner) \
+	  $(call PNR,$(TOP_REVB),cep_top,flow/views.tcl,$(TOP_REVB)/views_$(corner).log) &&) true
+cep_top_revb-views: $(TOP_REVB)/cep_top.lef
+
+# revision B's levels in the hand-off
+REVB_LEVELS := cep_engine cep_top
+REVB_DIR_cep_top := $(TOP_REVB)
+
 # the cap's bits must reach each engine's pins in the routed top
 check-cap-pins: $(BUILD)/cep_top/9_final.odb
 	python3 scripts/check_cap_pins.py $(BUILD)/cep_top/9_final.def
@@ -81,13 +99,13 @@ check-flat: check-flat-revb
 
 # sign-off of revision B, after revision A's in make signoff
 cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log check-eco-supply
-	signoff run signoff/cep_engine_revb.toml -j $(THREADS)
+	signoff run signoff/cep_engine_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 cep_top_revb-signoff: $(TOP_REVB)/9_final.gds check-cap-pins cep_engine_revb-signoff
-	signoff run signoff/cep_top_revb.toml -j $(THREADS)
+	signoff run signoff/cep_top_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 revb-signoff: | $(foreach level,$(LEVELS),$(level)-signoff)
 	$(MAKE) cep_top_revb-signoff
 signoff: revb-signoff
-all: $(ECO)/9_final.gds $(ECO_VIEWS) $(TOP_REVB)/9_final.gds
+all: $(ECO)/9_final.gds $(ECO_VIEWS) $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS)
 
 # the cap-pin check once on a cut pin, where it must fail
 check-cap-pins-bad: $(BUILD)/cep_top/9_final.odb
