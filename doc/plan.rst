@@ -331,20 +331,37 @@ sender and the stored word do not change. The compare lies on the path from
 the bypass multiplexer to the advance stage's candidate, survivor and
 new-winner flops, which is one cycle of the engine's two-cycle loop.
 
-Placement. In the routed revision-A engine those advance-stage flops stand in
-the channel between the lower macros, at x = 50 to 75 um and y = 51 to 68 um,
-next to the west-facing pins of bank 1's lower macro (``u_bank_1.u_low``, from
-x = 79.3 um). The new compare and mask logic belongs there, between the count
-bits of the fetch stage's ``s_runs`` flops (x = 21 to 69 um, y = 48 to 119 um)
-and those flops. The window flops of ``CONTROL`` stand at x = 31 to 55 um and
-y = 31 to 45 um, with their clock gate ``u_registers.u_control.u_gate.u_gate``
-at (56.4, 30.0) um.
+Placement. In the routed revision-A engine that the ECO of run r24 started
+from, most of those advance-stage flops stand in the channel between the lower
+macros, at x = 21 to 40 um and y = 46 to 95 um (tenth to ninetieth
+percentile), next to the east-facing pins of bank 0's lower macro
+(``u_bank_0.u_low``, up to x = 17.3 um). The new compare and mask logic
+belongs there, between the count bits of the fetch stage's ``s_runs`` flops
+(x = 26 to 66 um, y = 58 to 115 um) and those flops, and the ECO placed it at
+x = 25 to 36 um and y = 38 to 77 um.
 
-Clock and scan. The ``CONTROL`` gate hangs on the leaf ``clknet_leaf_10_clk``
-(buffer ``clkbuf_leaf_10_clk`` at (59.9, 30.0) um), and its gated clock drives
-the 15 window flops. The eight cap flops join that gated clock, so no leaf of
-the clock tree changes, and they join the partition's scan chain 0 (from
-``scan_in[0]``, chain 4 + 2e at the top), which holds the window flops.
+Clock and scan. In the routed engine of revision A the ``CONTROL`` gate
+(``u_registers.u_control.u_gate.u_gate`` at (40.5, 32.1) um) hangs on the
+leaf ``clknet_leaf_9_clk``, and its gated clock ``_06976_`` drives the 15
+window flops at x = 37.9 to 45.2 um and y = 26.7 to 34.8 um. The ECO hangs the
+eight cap flops on that gated clock, so no net of the clock tree other than
+the gate's own output changes. They stand at x = 35.9 to 38.1 um and y = 47.8
+to 51.0 um, between the window flops and the fork logic that reads them, and
+are spliced into the partition's scan chain 0 (from ``scan_in[0]``, chain
+4 + 2e at the top) ahead of the window flop ``value[6]``, which grows that
+chain from 3,206 to 3,214 flops.
+
+Layout change. The ECO stage (``flow/functional_eco.tcl``, ``make
+cep_engine_revb-eco``) works on a copy of revision A's routed engine. The
+logic patch of ``flow/eco_cones.py`` changes the inputs of 281 flops (the
+advance stage's candidate, arrival, count, survivor, new-winner and record
+flops of all six run slots, and the read data of ``CONTROL``). It adds the
+logic behind them and sweeps revision A's versions of it, repairs only new
+cells and new nets, and routes only the nets whose pins changed. In run r24
+that added 1,360 cells (the patch, and the buffers and rebuilt gates of its
+repair), removed 699, and moved or resized no old cell, against the
+specification's limit of 300. Pins, outline, clock tree and supply wiring are
+those of revision A.
 
 Size. Synthesis of the changed modules alone at the engine's clock (run r23)
 puts the change at about 220 gates and 8 flops per engine, about twice the

@@ -198,6 +198,59 @@ whose drops are 1.35%, 1.38% and 1.7%:
    FAIL  cep_predicate 1.380% and cep_top 1.700% add to 3.080% (under 3%)
    2 checks failed
 
+Revision B
+----------
+
+Revision B's engine is the ECO of run r24, and the top keeps revision A's
+layout. ``make check-scan`` also runs ``check-scan-revb``, the scan check with
+``--revision b``. It takes the engine from ``build/cep_engine_revb`` with the
+chain lengths that the ECO stage writes into ``eco_scan.rpt``, together with
+the sum of the DEF they belong to, and runs the top's chains 4 to 11 through
+that engine. Two more checks hold what the ECO must leave alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Script
+     - Result in run r24
+   * - Scan shift of revision B
+     - ``check-scan-revb``
+     - ``scripts/check_scan_shift.py --revision b``
+     - pass: the engine's chain 0 with 3,214 flops and chain 1 with 3,206,
+       and all 12 chains of the top (33 s)
+   * - Supply wiring of the ECO
+     - ``check-eco-supply``
+     - ``scripts/check_frozen_supply.py``
+     - pass: 42,293 lines of ``SPECIALNETS`` equal revision A's
+   * - Cap pins at the top
+     - ``check-cap-pins``
+     - ``scripts/check_cap_pins.py``
+     - pass: ``cfg_wdata[31:24]`` of every engine on a net with one driver
+
+The supply check exists because sign-off's ``[frozen] layers`` counts every
+wire on a layer, and the ECO reroutes signal nets on M5 and M6, where the
+straps also run. The cap-pin check reads the top's DEF with the LEF views of
+the cells and partitions. ``make check-bad-inputs`` runs both once on a bad
+input:
+
+.. code-block:: text
+
+   frozen-supply: bad input, line 3 of the supply wiring moved by one unit
+   frozen-supply: FAIL the supply wiring differs from its start (1 lines, first at line 3)
+   cap-pins: bad input, u_engine_3/cfg_wdata[31] cut from its net
+   cap-pins: u_engine_3/cfg_wdata[31] is on no net
+   cap-pins: FAIL 1 of 32 cap pins have no single driver
+
+The revision-B scan check failed on its bad input as revision A's does (chain 0
+reported 3,215 long, ``scan_out[1]`` cut), and refused a chain report whose
+stated sum did not match the DEF:
+
+.. code-block:: text
+
+   scan-shift: FAIL .../cep_engine_revb/eco_scan.rpt does not belong to .../cep_engine_revb/9_final.def
+
 Not checked
 -----------
 

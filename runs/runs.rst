@@ -508,6 +508,16 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 
      - 9,013
      - 22,129
+   * - `r24 <r24_revb_eco.rst>`_
+     - ``cep_engine``, revision B
+     - ECO on r25's routed engine, sign-off: PASS
+     - +0.065
+     - 0
+     - +0.001
+     - 211
+     - 0
+     - 10,049
+     - 26,712
    * - `r25 <r25_clean_signoff.rst>`_
      - ``cep_engine``
      - sign-off from a clean checkout: PASS

@@ -16,6 +16,24 @@ cep_engine,setup_slack_ns,0.061269
 cep_engine,synth_cells,21682
 cep_engine,timed_endpoints,27002
 cep_engine,wire_length_um,205520
+cep_engine-revb,bench_engine_events_per_kcycle,899
+cep_engine-revb,bench_events_per_kcycle,1000
+cep_engine-revb,bench_hot_engine_events_per_kcycle,875
+cep_engine-revb,bench_hot_events_per_kcycle,515
+cep_engine-revb,bench_latency,15
+cep_engine-revb,cell_area_um2,4431.55
+cep_engine-revb,core_area_um2,18198.9
+cep_engine-revb,die_area_um2,18509
+cep_engine-revb,eco_changed_cells,0
+cep_engine-revb,excepted_endpoints,0
+cep_engine-revb,exceptions,1
+cep_engine-revb,hold_slack_ns,0.001438
+cep_engine-revb,period_ns,1.176
+cep_engine-revb,power_mw,29.3147
+cep_engine-revb,setup_slack_ns,0.064689
+cep_engine-revb,synth_cells,22230
+cep_engine-revb,timed_endpoints,27034
+cep_engine-revb,wire_length_um,217202
 cep_predicate,bench_engine_events_per_kcycle,899
 cep_predicate,bench_events_per_kcycle,1000
 cep_predicate,bench_hot_engine_events_per_kcycle,875
