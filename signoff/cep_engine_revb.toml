@@ -10,8 +10,9 @@ synth = "build/cep_engine_revb/1_synth.v"
 def = "build/cep_engine_revb/9_final.def"
 gds = "build/cep_engine_revb/9_final.gds"
 
-# The ECO starts from revision A's routed engine, whose pins, outline, clock tree and supply grid stay as they are.
-# The cap's eight flops are new sinks of the control register's gated clock.
+# The ECO starts from revision A's routed engine, whose pins, outline and clock tree stay as they are. The cap's
+# eight flops are new sinks of the control register's gated clock. The supply grid stays too, but its straps share
+# M5 and M6 with rerouted signal wires, which [frozen] layers would count, so make check-eco-supply compares it.
 [frozen]
 start = "build/cep_engine/9_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
