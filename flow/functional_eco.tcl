@@ -501,9 +501,13 @@ report_worst_slack -max -digits 3
 set eco_fan_in_levels 8
 if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
   set allowed {}
+  set visited $new_names
   set frontier {}
   foreach name [dict keys $new_names] {
-    lappend frontier [$block findInst $name]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend frontier $inst
+    }
   }
   for {set level 0} {$level < $eco_fan_in_levels} {incr level} {
     set next {}
@@ -514,11 +518,13 @@ if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
         foreach driver [$net getITerms] {
           if {![$driver isOutputSignal]} continue
           set source [$driver getInst]
-          set master [[$source getMaster] getName]
-          if {[dict exists $new_names [$source getName]] || [dict exists $allowed [$source getName]]} continue
-          if {[regexp {^(DFF|SDF|ICG|TIE|fakeram)} $master] || [$source isBlock]} continue
-          dict set allowed [$source getName] 1
+          set name [$source getName]
+          if {[dict exists $visited $name] || [regexp {^(DFF|SDF|ICG|TIE|fakeram)} [[$source getMaster] getName]]} continue
+          dict set visited $name 1
           lappend next $source
+          if {[dict exists $before_cells $name]} {
+            dict set allowed $name 1
+          }
         }
       }
     }
@@ -532,7 +538,10 @@ if {[sta::worst_slack_cmd max] < $eco_setup_margin * 1e-12} {
   }
   repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap} {*}$repair_options
   foreach name [dict keys $allowed] {
-    [$block findInst $name] setPlacementStatus LOCKED
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
   touch_old_cells {}
   report_worst_slack -max -digits 3
