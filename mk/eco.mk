@@ -97,13 +97,14 @@ check-flat-revb: $(FLAT_INPUTS) $(ECO)/9_final.odb
 	FLAT_REVISION=b $(call FLAT_TIMING,$(BUILD)/flat_revb/check_flat.log)
 check-flat: check-flat-revb
 
-# sign-off of revision B, after revision A's in make signoff
-cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log check-eco-supply
+# sign-off of revision B in make signoff
+# The ECO's engine follows revision A's engine sign-off, and revision B's top needs the engines and the predicate
+# column signed off, not revision A's top, so with make -j the two tops are signed off side by side.
+cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log check-eco-supply | cep_engine-signoff
 	signoff run signoff/cep_engine_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-cep_top_revb-signoff: $(TOP_REVB)/9_final.gds check-cap-pins cep_engine_revb-signoff
+cep_top_revb-signoff: $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS) check-cap-pins cep_engine_revb-signoff cep_predicate-signoff
 	signoff run signoff/cep_top_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-revb-signoff: | $(foreach level,$(LEVELS),$(level)-signoff)
-	$(MAKE) cep_top_revb-signoff
+revb-signoff: cep_engine_revb-signoff cep_top_revb-signoff
 signoff: revb-signoff
 all: $(ECO)/9_final.gds $(ECO_VIEWS) $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS)
 
