@@ -275,10 +275,15 @@ checkout rebuilds only what changed.
 Revision B
 ----------
 
-Revision B has the same pins, budgets, clocks, resets and supply. Revision B
-adds the repeat cap in ``CONTROL`` bits 31:24 of each engine, which read as
-zero in revision A. Its engine and its top go to
-``build/handoff/cep_engine-revb/`` and ``build/handoff/cep_top-revb/`` under
-the same file names, by ``make handoff`` or by ``make cep_engine-revb-handoff``
-and ``make cep_top-revb-handoff``, once revision B's ECO stage is part of the
-build. The predicate column is the same in both revisions.
+Revision B has the same pins, budgets, clocks, resets and supply. It adds the
+repeat cap in ``CONTROL`` bits 31:24 of each engine, which read as zero in
+revision A (see the interface guide). Its engine is revision A's routed engine
+with the ECO of run r24, and its top is revision A's routed top with that
+engine inside, so the top's own cells and wires are the same in both
+revisions. The engine's views change: the ECO adds eight flops and the cap's
+logic, and its hold slack inside the engine is 1.4 ps where revision A's is
+2.9 ps. Revision B goes to ``build/handoff/cep_engine-revb/`` and
+``build/handoff/cep_top-revb/`` under the same file names, by
+``make handoff`` or by ``make cep_engine-revb-handoff`` and
+``make cep_top-revb-handoff``. The predicate column is the same in both
+revisions.
