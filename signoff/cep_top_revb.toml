@@ -3,16 +3,15 @@ include = "signoff/cep_top.limits.toml"
 name = "cep_top-revb"
 design = "designs/cep_top_revb.json"
 
-# The top's layout is revision A's. Only its GDS is merged again, with revision B's engine inside.
+# The top's layout is revision A's, copied into revision B's folder. Only its GDS is merged again, with revision
+# B's engine inside.
 [files]
 synth = "build/cep_top/1_synth.v"
-def = "build/cep_top/9_final.def"
+def = "build/cep_top_revb/9_final.def"
 gds = "build/cep_top_revb/9_final.gds"
 
-# Revision B changes the top's layout in nothing.
-[frozen]
-start = "build/cep_top/9_final.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+# Revision B changes the top's layout in nothing: make copies revision A's routed DEF as it is, so the layout has no
+# [frozen] table. The sign-off command refuses a start that equals the final layout.
 
 [[mode]]
 name = "func"
@@ -25,8 +24,10 @@ sdc = ["sdc/cep_top.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The engine's own sign-off is revision B's run, not revision A's.
 [[macro]]
 name = "cep_engine"
+report = "build/signoff/cep_engine-revb/report.json"
 lef = "build/cep_engine_revb/cep_engine.lef"
 gds = "build/cep_engine_revb/9_final.gds"
 lib = { slow = "build/cep_engine_revb/cep_engine_slow.lib", typical = "build/cep_engine_revb/cep_engine_typical.lib", fast = "build/cep_engine_revb/cep_engine_fast.lib" }
