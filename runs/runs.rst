@@ -548,3 +548,23 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,132
      - 27,948
+   * - `r26 <r26_top_revb_signoff.rst>`_
+     - ``cep_top``, revision B
+     - sign-off: FAIL (frozen, levels: configuration)
+     - +0.075
+     - 0
+     - +0.004
+     - 
+     - 0
+     - 
+     - 
+   * - `r26 <r26_top_revb_signoff.rst>`_
+     - ``cep_top``, revision B
+     - sign-off: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948

@@ -69,3 +69,21 @@ cep_top,setup_slack_ns,0.075371
 cep_top,synth_cells,24044
 cep_top,timed_endpoints,30038
 cep_top,wire_length_um,335792
+cep_top-revb,bench_engine_events_per_kcycle,899
+cep_top-revb,bench_events_per_kcycle,1000
+cep_top-revb,bench_hot_engine_events_per_kcycle,875
+cep_top-revb,bench_hot_events_per_kcycle,515
+cep_top-revb,bench_latency,15
+cep_top-revb,cell_area_um2,4523.96
+cep_top-revb,core_area_um2,107498
+cep_top-revb,die_area_um2,108237
+cep_top-revb,excepted_endpoints,492
+cep_top-revb,exceptions,5
+cep_top-revb,hold_slack_ns,0.004269
+cep_top-revb,max_delays_ns,1.176
+cep_top-revb,period_ns,1.176
+cep_top-revb,power_mw,132.986
+cep_top-revb,setup_slack_ns,0.075371
+cep_top-revb,synth_cells,24044
+cep_top-revb,timed_endpoints,30102
+cep_top-revb,wire_length_um,335792

@@ -18,58 +18,74 @@ built every level from its RTL, and `cep_engine`, `cep_predicate` and
 `cep_top` each gave SIGNOFF PASS. In the same run the hand-off views were
 written and the project's own checks passed (four-state reset, scan shift
 through every chain, flat timing of the hierarchy, SLVT share, IR split,
-floorplan and scan targets). Every figure on an SRAM path rests on the
-macro's typical-only timing view and is an estimate.
+floorplan and scan targets).
 
-Open: revision B, the repeat cap. Its specification, reference model, RTL
-patch and bench cases are in (run r23), and its bench, coverage and mutant
-checks pass, but its ECO on the routed engine and its sign-off are not
-finished (listed in `signoff/pending`). The top's global route still ends 13
-tracks over the router's reduced capacity, and the predicate column's 4,651,
-on edges that all have free tracks, while detailed routing closes with no
-marker (run r25).
+Revision B adds the repeat cap in each engine's `CONTROL` register. Its RTL
+and bench cases are a patch on revision A (run r23), and its engine is an ECO
+on revision A's routed engine that moved and resized no old cell and is
+proved equivalent to the patched RTL (run r24). `cep_engine-revb` gave
+SIGNOFF PASS in a whole run (r24), and so did `cep_top-revb`, revision A's
+top with revision B's engine views (run r26). These revision-B runs were made
+on the working build, not yet from a clean checkout.
+
+Open: release 1.0, that is one `make signoff` from a clean checkout with both
+revisions and `signoff run --release` on every configuration (listed in
+`signoff/pending`). The top's global route still ends 13 tracks over the
+router's reduced capacity, and the predicate column's 4,651, on edges that all
+have free tracks, while detailed routing closes with no marker (run r25).
+The engine's supply grid in revision B is held by the own check
+`make check-eco-supply`, not by the sign-off command's `[frozen]` layers,
+because its straps share M5 and M6 with rerouted signal wires. Every figure on
+an SRAM path rests on the macro's typical-only timing view and is an estimate.
 
 ## Targets and measured results
 
-Figures come from run r25, the sign-off of every level from a clean checkout
-of commit 9aa8331, and its own checks. Throughput figures come from the
-bench runs of the same sign-off.
+Revision A's figures come from run r25, the sign-off of every level from a
+clean checkout of commit 9aa8331, and its own checks. Revision B's come from
+runs r24 (engine) and r26 (top) on the working build of commit 7baeb3d, with
+revision A's predicate column and top layout. Throughput figures come from the
+bench runs of the same sign-offs.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns |
-| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns |
-| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level |
-| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns |
-| Match output | 530 ps outside | met within the top's slack |
-| Ring ports | 4.0 ns outside | met within the top's slack |
-| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% |
-| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) |
-| Channels between partitions | at most 12 um | 6 um |
-| Routing layers | M1-M6 partitions, M1-M7 top | as required |
-| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% |
-| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 |
-| Latency, accepted event to record | at most 16 cycles | 15 |
-| Sustained events | 1000 per 1000 cycles | 1000 |
-| One hot key | 500 per 1000 cycles | 515 |
-| One engine alone (every key to engine 0) | 875 per 1000 cycles, the interface guide's figure | 875 |
-| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) |
-| Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) |
+| Target | Limit | Revision A | Revision B |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns |
+| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns |
+| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same |
+| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same |
+| Match output | 530 ps outside | met within the top's slack | the same |
+| Ring ports | 4.0 ns outside | met within the top's slack | the same |
+| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% |
+| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed |
+| Channels between partitions | at most 12 um | 6 um | 6 um |
+| Routing layers | M1-M6 partitions, M1-M7 top | as required | as required |
+| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21% |
+| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same |
+| Power on the workload | | top 132.9 mW | top 133.0 mW |
+| Latency, accepted event to record | at most 16 cycles | 15 | 15 |
+| Sustained events | 1000 per 1000 cycles | 1000 | 1000 |
+| One hot key | 500 per 1000 cycles | 515 | 515 |
+| One engine alone (every key to engine 0) | 875 per 1000 cycles, the interface guide's figure | 875 | 875 |
+| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) | the same |
+| ECO | at most 300 old instances moved or resized, equivalent to the changed RTL | | 0 moved, 0 resized, 1,360 cells added and 699 removed; proved equivalent |
+| Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) | engine 26,712 placed |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 99.9% lines, 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (top) |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, the sign-off command's lock, design, bench and mutant checks of
-every level, the engine through placement with its flow checks and the
+self-test, the sign-off command's lock, design, bench, coverage and mutant
+checks of every level of both revisions (revision B on a patched copy of the
+sources), the engine through placement with its flow checks and the
 equivalence check, the floorplan and scan check, and early sign-off of every
 level.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement of every level |
-| `make signoff` | every level to GDS with its abstract and timing views, the sign-off command and the own checks |
-| `make handoff` | the hand-off views of every level in `build/handoff/` (see `doc/integration.rst`) |
+| `make signoff` | every level of both revisions to GDS with its abstract and timing views, the sign-off command and the own checks |
+| `make revb-sources` | revision B's sources: a copy of `rtl/` with `eco/cep_engine_revb.patch` applied, in `build/revb/` |
+| `make cep_engine_revb-eco` | revision B's engine: the ECO stage on revision A's routed engine, in `build/cep_engine_revb/` |
+| `make handoff` | the hand-off views of every level and revision in `build/handoff/` (see `doc/integration.rst`) |
 | `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
 | `make check-bad-inputs` | each own check once on a bad input, which it must fail |
 | `python3 -m unittest model/test_model.py` | the reference model's self-test |
@@ -87,6 +103,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface guide (`interface.rst`), the integration notes (`integration.rst`), the design review (`design_review.rst`) |
 | `rtl/` | the RTL, one module per file |
+| `eco/` | revision B's change to the RTL, as a patch that make applies to a copy |
 | `tb/`, `tests/` | the top-level testbench, its case files and the own checks' benches |
 | `model/` | the reference model and the case generator |
 | `sdc/`, `flow/` | constraints by level and mode, and the layout stages |
