@@ -61,11 +61,11 @@ Equivalence and checks
 ----------------------
 
 The ECO netlist was proved equal to the patched RTL (``make
-cep_engine_revb-equiv``, 13 s):
+cep_engine_revb-equiv``, 13 s, with the checker's verdict in
+``tools/logs/r24_eco_equivalence.txt``):
 
 .. code-block:: text
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
    equivalence: cep_engine PASS
 
 .. code-block:: text
