@@ -33,17 +33,23 @@ revisions and `signoff run --release` on every configuration (listed in
 `signoff/pending`). The top's global route still ends 13 tracks over the
 router's reduced capacity, and the predicate column's 4,651, on edges that all
 have free tracks, while detailed routing closes with no marker (run r25).
-The engine's supply grid in revision B is held by the own check
-`make check-eco-supply`, not by the sign-off command's `[frozen]` layers,
-because its straps share M5 and M6 with rerouted signal wires. Every figure on
+Two items stay open because the sign-off command can't serve them
+(`tool:` rows in `signoff/pending`): the engine's supply grid in revision B is
+held by the own check `make check-eco-supply`, not by `[frozen]` layers,
+because its straps share M5 and M6 with rerouted signal wires, and
+`cep_top-revb` has no `[frozen]` table, because the command refuses a start
+equal to the final layout and the top's layout is revision A's, copied
+unchanged. Every figure on
 an SRAM path rests on the macro's typical-only timing view and is an estimate.
 
 ## Targets and measured results
 
 Revision A's figures come from run r25, the sign-off of every level from a
 clean checkout of commit 9aa8331, and its own checks. Revision B's come from
-runs r24 (engine) and r26 (top) on the working build of commit 7baeb3d, with
-revision A's predicate column and top layout. Throughput figures come from the
+runs r24 (engine, on the working build of commit 5391405, whose ECO layout
+commit 7baeb3d rebuilds byte for byte) and r26 (top, commit 7baeb3d), with
+revision A's predicate column and top layout. Coverage and mutants of
+revision B come from the same runs. Throughput figures come from the
 bench runs of the same sign-offs.
 
 | Target | Limit | Revision A | Revision B |
