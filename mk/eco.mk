@@ -7,7 +7,7 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7
 ECO_VIEWS := $(ECO)/cep_engine.lef $(foreach corner,$(CORNERS),$(ECO)/cep_engine_$(corner).lib)
 
 .PHONY: cep_engine_revb-patch cep_engine_revb-eco cep_engine_revb-gds cep_engine_revb-views cep_engine_revb-equiv \
-  cep_engine_revb-signoff cep_top_revb-gds cep_top_revb-views cep_top_revb-signoff revb-signoff check-cap-pins check-cap-pins-bad check-eco-supply check-eco-supply-bad check-scan-revb check-flat-revb
+  cep_engine_revb-signoff cep_top_revb-gds cep_top_revb-views cep_top_revb-signoff revb-signoff check-cap-pins check-cap-pins-bad check-scan-revb check-flat-revb
 
 # logic patch: the registers whose inputs the patched RTL changes, and the logic behind them
 $(ECO)/eco_patch.sha: FORCE | $(ECO_START) $(ECO)/1_synth.v
@@ -45,13 +45,6 @@ $(ECO)/equiv.log: $(ECO)/9_final.odb $(REVB_RTL_cep_engine) tools/equiv.sh
 	$(call EQUIV,cep_engine,$(ECO)/equiv,$(ECO)/9_final.v,$(REVB_RTL_cep_engine)) 2>&1 | tee $@.new
 	mv $@.new $@
 cep_engine_revb-equiv: $(ECO)/equiv.log
-
-# supply wiring of the ECO, which must be revision A's
-check-eco-supply: $(ECO)/9_final.odb
-	python3 scripts/check_frozen_supply.py $(ECO_START:.odb=.def) $(ECO)/9_final.def
-check-eco-supply-bad: $(ECO)/9_final.odb
-	$(call expect_failure,python3 scripts/check_frozen_supply.py $(ECO_START:.odb=.def) $(ECO)/9_final.def,eco_supply,frozen-supply: FAIL)
-check-bad-inputs: check-eco-supply-bad
 
 # the top with revision B's engine: revision A's layout, merged with the new engine's GDS
 TOP_REVB := $(BUILD)/cep_top_revb
@@ -100,7 +93,7 @@ check-flat: check-flat-revb
 # sign-off of revision B in make signoff
 # The ECO's engine follows revision A's engine sign-off, and revision B's top needs the engines and the predicate
 # column signed off, not revision A's top, so with make -j the two tops are signed off side by side.
-cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log check-eco-supply | cep_engine-signoff
+cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log | cep_engine-signoff
 	signoff run signoff/cep_engine_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 cep_top_revb-signoff: $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS) check-cap-pins cep_engine_revb-signoff cep_predicate-signoff
 	signoff run signoff/cep_top_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)

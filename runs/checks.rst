@@ -206,7 +206,7 @@ layout. ``make check-scan`` also runs ``check-scan-revb``, the scan check with
 ``--revision b``. It takes the engine from ``build/cep_engine_revb`` with the
 chain lengths that the ECO stage writes into ``eco_scan.rpt``, together with
 the sum of the DEF they belong to, and runs the top's chains 4 to 11 through
-that engine. Two more checks hold what the ECO must leave alone.
+that engine. One more check holds what the ECO must leave alone at the top.
 
 .. list-table::
    :header-rows: 1
@@ -220,25 +220,23 @@ that engine. Two more checks hold what the ECO must leave alone.
      - ``scripts/check_scan_shift.py --revision b``
      - pass: the engine's chain 0 with 3,214 flops and chain 1 with 3,206,
        and all 12 chains of the top (33 s)
-   * - Supply wiring of the ECO
-     - ``check-eco-supply``
-     - ``scripts/check_frozen_supply.py``
-     - pass: 42,293 lines of ``SPECIALNETS`` equal revision A's
    * - Cap pins at the top
      - ``check-cap-pins``
      - ``scripts/check_cap_pins.py``
      - pass: ``cfg_wdata[31:24]`` of every engine on a net with one driver
 
-The supply check exists because sign-off's ``[frozen] layers`` counts every
-wire on a layer, and the ECO reroutes signal nets on M5 and M6, where the
-straps also run. The cap-pin check reads the top's DEF with the LEF views of
-the cells and partitions. ``make check-bad-inputs`` runs both once on a bad
+Run r24 also ran an own supply check (``check-eco-supply``, which compared
+the ECO's ``SPECIALNETS`` with revision A's: 42,293 lines, equal), because
+sign-off's ``[frozen] layers`` counts every wire on a layer and the ECO
+reroutes signal nets on the supply's layers. From run r27 on,
+``cep_engine-revb``'s ``[frozen]`` table holds M1 to M6 with the rerouted
+signal and clock nets excepted by name, so that the sign-off command compares
+the supply itself, and the own check and its script were removed. The cap-pin check reads the top's DEF with the LEF views
+of the cells and partitions. ``make check-bad-inputs`` runs it once on a bad
 input:
 
 .. code-block:: text
 
-   frozen-supply: bad input, line 3 of the supply wiring moved by one unit
-   frozen-supply: FAIL the supply wiring differs from its start (1 lines, first at line 3)
    cap-pins: bad input, u_engine_3/cfg_wdata[31] cut from its net
    cap-pins: u_engine_3/cfg_wdata[31] is on no net
    cap-pins: FAIL 1 of 32 cap pins have no single driver
