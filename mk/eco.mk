@@ -41,7 +41,7 @@ $(ECO_VIEWS) &: $(ECO)/9_final.odb flow/views.tcl sdc/cep_engine.sdc
 cep_engine_revb-views: $(ECO)/cep_engine.lef
 
 # equivalence of the ECO netlist with the patched RTL
-$(ECO)/equiv.log: $(ECO)/9_final.odb $(REVB_RTL_cep_engine) tools/equiv.sh
+$(ECO)/equiv.log: $(ECO)/9_final.odb $(REVB)/rtl/cep_engine.sv tools/equiv.sh
 	$(call EQUIV,cep_engine,$(ECO)/equiv,$(ECO)/9_final.v,$(REVB_RTL_cep_engine)) 2>&1 | tee $@.new
 	mv $@.new $@
 cep_engine_revb-equiv: $(ECO)/equiv.log
@@ -60,9 +60,10 @@ cep_top_revb-gds: $(TOP_REVB)/9_final.gds
 # the top's routed layout in the flow's names, and its views with revision B's engine inside
 # The views session reads the partitions from a folder of links, in which cep_engine is revision B's.
 TOP_REVB_VIEWS := $(TOP_REVB)/cep_top.lef $(foreach corner,$(CORNERS),$(TOP_REVB)/cep_top_$(corner).lib)
-$(addprefix $(TOP_REVB)/9_final.,odb def v spef) &: $(addprefix $(BUILD)/cep_top/9_final.,odb def v spef)
+# The final stage writes the DEF, netlist and parasitics beside the database, so the database stands for all four.
+$(addprefix $(TOP_REVB)/9_final.,odb def v spef) &: $(BUILD)/cep_top/9_final.odb
 	@mkdir -p $(TOP_REVB)
-	cp $^ $(TOP_REVB)/
+	cp $(addprefix $(BUILD)/cep_top/9_final.,odb def v spef) $(TOP_REVB)/
 $(TOP_REVB_VIEWS) &: $(TOP_REVB)/9_final.odb $(ECO_VIEWS) flow/views.tcl sdc/cep_top.sdc
 	mkdir -p $(TOP_REVB)/blocks
 	ln -sfn ../../cep_engine_revb $(TOP_REVB)/blocks/cep_engine
