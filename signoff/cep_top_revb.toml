@@ -10,8 +10,13 @@ synth = "build/cep_top/1_synth.v"
 def = "build/cep_top_revb/9_final.def"
 gds = "build/cep_top_revb/9_final.gds"
 
-# Revision B changes the top's layout in nothing: make copies revision A's routed DEF as it is, so the layout has no
-# [frozen] table. The sign-off command refuses a start that equals the final layout.
+# Revision B changes the top's layout in nothing: make copies revision A's routed DEF as it is. The sign-off command
+# refuses that DEF as a start, since it equals the final layout, and can't read the routed database, so the frozen
+# start is revision A's final netlist, which holds the ports, the netlist and the clock tree.
+[frozen]
+start = "build/cep_top/9_final.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "revision B reuses revision A's routed top unchanged"
 
 [[mode]]
 name = "func"

@@ -34,10 +34,10 @@ revisions and `signoff run --release` on every configuration (listed in
 router's reduced capacity, and the predicate column's 4,651, on edges that all
 have free tracks, while detailed routing closes with no marker (run r25).
 One item stays open because the sign-off command can't serve it (a `tool:`
-row in `signoff/pending`): `cep_top-revb` has no `[frozen]` table, because the
-command refuses a start equal to the final layout and can't read revision A's
-routed database as a start, and the top's layout is revision A's, copied
-unchanged. The engine's supply grid in revision B is held by sign-off's
+row in `signoff/pending`): `cep_top-revb` freezes only ports, netlist and clock
+tree, from revision A's final netlist, because the command refuses a start
+equal to the final layout and can't read revision A's routed database, and
+the top's layout is revision A's, copied unchanged. The engine's supply grid in revision B is held by sign-off's
 `[frozen]` layers M1 to M6, with the nets that the ECO reroutes excepted by
 name. Every figure on
 an SRAM path rests on the macro's typical-only timing view and is an estimate.
