@@ -361,7 +361,8 @@ cells and new nets, and routes only the nets whose pins changed. In run r24
 that added 1,360 cells (the patch, and the buffers and rebuilt gates of its
 repair), removed 699, and moved or resized no old cell, against the
 specification's limit of 300. Pins, outline, clock tree and supply wiring are
-those of revision A.
+those of revision A, and the sign-off's ``[frozen]`` table holds all four
+against revision A's routed DEF (run r27).
 
 Size. Synthesis of the changed modules alone at the engine's clock (run r23)
 puts the change at about 220 gates and 8 flops per engine, about twice the
