@@ -12,45 +12,51 @@ engine partition `cep_engine`, each with four `fakeram_256x128` macros.
 
 ## Status
 
-Revision A (base) is routed to GDS and signed off at every level. One
-`make signoff` from a clean checkout of commit 9aa8331 (run r25 in `runs/`)
-built every level from its RTL, and `cep_engine`, `cep_predicate` and
-`cep_top` each gave SIGNOFF PASS. In the same run the hand-off views were
-written and the project's own checks passed (four-state reset, scan shift
-through every chain, flat timing of the hierarchy, SLVT share, IR split,
-floorplan and scan targets).
+Release 1.0 holds both revisions of every level, revision A (base) and
+revision B (the repeat cap in each engine's `CONTROL` register). One
+`make signoff` from a clean checkout of commit c1d9b63 (run r27 in `runs/`)
+built both revisions from the RTL, and `cep_engine`, `cep_predicate`,
+`cep_top`, `cep_engine-revb` and `cep_top-revb` each gave SIGNOFF PASS. In
+the same run the hand-off views of both revisions were written and the
+project's own checks passed (four-state reset, scan shift through every
+chain of both revisions, flat timing of the hierarchy with either engine,
+cap pins at the top, SLVT share, IR split, floorplan and scan targets).
+`signoff run --release` then gave SIGNOFF PASS on each of the five
+configurations (run r27). The commit that records the release carries the tag
+`v1.0`.
 
-Revision B adds the repeat cap in each engine's `CONTROL` register. Its RTL
-and bench cases are a patch on revision A (run r23), and its engine is an ECO
-on revision A's routed engine that moved and resized no old cell and is
-proved equivalent to the patched RTL (run r24). `cep_engine-revb` gave
-SIGNOFF PASS in a whole run (r24), and so did `cep_top-revb`, revision A's
-top with revision B's engine views (run r26). These revision-B runs were made
-on the working build, not yet from a clean checkout.
+Revision B's RTL and bench cases are a patch on revision A (run r23). Its
+engine is an ECO on revision A's routed engine that moved and resized no old
+cell and is proved equivalent to the patched RTL (run r24), and its top is
+revision A's routed top with revision B's engine inside.
 
-Open: release 1.0, that is one `make signoff` from a clean checkout with both
-revisions and `signoff run --release` on every configuration (listed in
-`signoff/pending`). The top's global route still ends 13 tracks over the
-router's reduced capacity, and the predicate column's 4,651, on edges that all
-have free tracks, while detailed routing closes with no marker (run r25).
-One item stays open because the sign-off command can't serve it (a `tool:`
-row in `signoff/pending`): `cep_top-revb` freezes only ports, netlist and clock
-tree, from revision A's final netlist, because the command refuses a start
-equal to the final layout and can't read revision A's routed database, and
-the top's layout is revision A's, copied unchanged. The engine's supply grid in revision B is held by sign-off's
-`[frozen]` layers M1 to M6, with the nets that the ECO reroutes excepted by
-name. Every figure on
+Open, listed in `signoff/pending`:
+
+- One item stays open because the sign-off command can't serve it (a `tool:`
+  row). `cep_top-revb` freezes only ports, netlist and clock tree, from
+  revision A's final netlist, because the command refuses a start equal to
+  the final layout and can't read revision A's routed database, while the
+  top's layout is revision A's, copied unchanged by make.
+- The top's global route ends 13 tracks over the router's reduced capacity
+  after repair, on edges that all have free tracks, and detailed routing
+  closes with no marker (run r25).
+
+The predicate column's global route also ends 4,651 tracks over the router's
+reduced capacity, on edges with free tracks, and routes clean. The engine's
+supply grid in revision B is held by sign-off's `[frozen]` layers M1 to M6,
+with the nets that the ECO reroutes excepted by name. Hold margins are thin
+(the engine's +2.9 ps in revision A and +1.4 ps in revision B). Every figure on
 an SRAM path rests on the macro's typical-only timing view and is an estimate.
 
 ## Targets and measured results
 
-Revision A's figures come from run r25, the sign-off of every level from a
-clean checkout of commit 9aa8331, and its own checks. Revision B's come from
-runs r24 (engine, on the working build of commit 5391405, whose ECO layout
-commit 7baeb3d rebuilds byte for byte) and r26 (top, commit 7baeb3d), with
-revision A's predicate column and top layout. Coverage and mutants of
-revision B come from the same runs. Throughput figures come from the
-bench runs of the same sign-offs.
+Both columns come from run r27, the sign-off of every level of both
+revisions from a clean checkout of commit c1d9b63, and its own checks. Its
+layouts equal, byte for byte, those of the earlier runs r24 (revision B's
+ECO) and r25 (revision A). Revision B's top is revision A's layout with
+revision B's engine, and its predicate column is revision A's. Throughput
+figures, coverage and mutants come from the bench runs of the same
+sign-offs.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -64,9 +70,9 @@ bench runs of the same sign-offs.
 | Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed |
 | Channels between partitions | at most 12 um | 6 um | 6 um |
 | Routing layers | M1-M6 partitions, M1-M7 top | as required | as required |
-| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21% |
+| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21%, top 0.58% |
 | Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same |
-| Power on the workload | | top 132.9 mW | top 133.0 mW |
+| Power on the workload | | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW |
 | Latency, accepted event to record | at most 16 cycles | 15 | 15 |
 | Sustained events | 1000 per 1000 cycles | 1000 | 1000 |
 | One hot key | 500 per 1000 cycles | 515 | 515 |
