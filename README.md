@@ -39,13 +39,14 @@ Open, listed in `signoff/pending`:
   top's layout is revision A's, copied unchanged by make.
 - The top's global route ends 13 tracks over the router's reduced capacity
   after repair, on edges that all have free tracks, and detailed routing
-  closes with no marker (run r25).
+  closes with no marker (run r25, the same layout in r27).
 
 The predicate column's global route also ends 4,651 tracks over the router's
-reduced capacity, on edges with free tracks, and routes clean. The engine's
+reduced capacity, on edges with free tracks, and routes clean (run r25, whose
+layout r27 rebuilt byte for byte). The engine's
 supply grid in revision B is held by sign-off's `[frozen]` layers M1 to M6,
 with the nets that the ECO reroutes excepted by name. Hold margins are thin
-(the engine's +2.9 ps in revision A and +1.4 ps in revision B). Every figure on
+(the engine's +2.9 ps in revision A and +1.4 ps in revision B, run r27). Every figure on
 an SRAM path rests on the macro's typical-only timing view and is an estimate.
 
 ## Targets and measured results
@@ -66,7 +67,7 @@ sign-offs.
 | Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same |
 | Match output | 530 ps outside | met within the top's slack | the same |
 | Ring ports | 4.0 ns outside | met within the top's slack | the same |
-| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% |
+| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) |
 | Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed |
 | Channels between partitions | at most 12 um | 6 um | 6 um |
 | Routing layers | M1-M6 partitions, M1-M7 top | as required | as required |
