@@ -96,7 +96,7 @@ check-flat: check-flat-revb
 # column signed off, not revision A's top, so with make -j the two tops are signed off side by side.
 cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log | cep_engine-signoff
 	signoff run signoff/cep_engine_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-cep_top_revb-signoff: $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS) check-cap-pins cep_engine_revb-signoff cep_predicate-signoff
+cep_top_revb-signoff: $(BUILD)/cep_top/9_final.odb $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS) check-cap-pins cep_engine_revb-signoff cep_predicate-signoff
 	signoff run signoff/cep_top_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 revb-signoff: cep_engine_revb-signoff cep_top_revb-signoff
 signoff: revb-signoff

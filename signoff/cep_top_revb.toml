@@ -10,12 +10,16 @@ synth = "build/cep_top/1_synth.v"
 def = "build/cep_top_revb/9_final.def"
 gds = "build/cep_top_revb/9_final.gds"
 
-# Revision B changes the top's layout in nothing: make copies revision A's routed DEF as it is. The sign-off command
-# refuses that DEF as a start, since it equals the final layout, and can't read the routed database, so the frozen
-# start is revision A's final netlist, which holds the ports, the netlist and the clock tree.
+# Revision B changes the top's layout in nothing: make copies revision A's routed top as it is. The sign-off command
+# refuses revision A's final DEF as a start, since it equals the final layout, and can't read its routed database, so
+# the frozen start is revision A's routed top as the detailed router and the hold ECO left it, before the filler stage.
+# The filler stage adds filler cells only (no wire, via or fill shape), so everything the requirements freeze is held
+# here: ports, netlist, clock tree, pins, pin order, outline, placement, and the wires and vias of every layer, the
+# supply straps among them.
 [frozen]
-start = "build/cep_top/9_final.v"
-keep = ["ports", "netlist", "clock_tree"]
+start = "build/cep_top/8_eco.def"
+keep = ["ports", "netlist", "clock_tree", "pins", "pin_order", "outline", "placement"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 reason = "revision B reuses revision A's routed top unchanged"
 
 [[mode]]
