@@ -364,6 +364,15 @@ specification's limit of 300. Pins, outline, clock tree and supply wiring are
 those of revision A, and the sign-off's ``[frozen]`` table holds all four
 against revision A's routed DEF (run r27).
 
+Top. Revision B's top is revision A's routed top, which make copies as it is;
+only its GDS is merged again, with revision B's engine inside, and its timing
+views are written again from revision B's engine views. Its ``[frozen]``
+table starts from revision A's routed top as the detailed router and the hold
+ECO left it, before the filler stage, and holds ports, netlist, clock tree,
+pins, pin order, outline, placement and the wires and vias of M1 to M9 (run
+r28). The final DEF itself can't serve as the start, because the sign-off
+command refuses a start equal to the final layout.
+
 Size. Synthesis of the changed modules alone at the engine's clock (run r23)
 puts the change at about 220 gates and 8 flops per engine, about twice the
 estimate of the requirements, because each of the six run slots needs its own

@@ -618,3 +618,53 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,132
      - 27,948
+   * - `r28 <r28_release_1_0_1.rst>`_
+     - ``cep_engine``
+     - release 1.0.1, clean checkout and --release: PASS
+     - +0.061
+     - 0
+     - +0.003
+     - 2
+     - 0
+     - 9,986
+     - 26,051
+   * - `r28 <r28_release_1_0_1.rst>`_
+     - ``cep_predicate``
+     - release 1.0.1, clean checkout and --release: PASS
+     - +0.049
+     - 0
+     - +0.007
+     - 4,651
+     - 0
+     - 2,835
+     - 19,127
+   * - `r28 <r28_release_1_0_1.rst>`_
+     - ``cep_top``
+     - release 1.0.1, clean checkout and --release: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948
+   * - `r28 <r28_release_1_0_1.rst>`_
+     - ``cep_engine``, revision B
+     - release 1.0.1, clean checkout and --release: PASS
+     - +0.065
+     - 0
+     - +0.001
+     - 211
+     - 0
+     - 10,049
+     - 26,712
+   * - `r28 <r28_release_1_0_1.rst>`_
+     - ``cep_top``, revision B
+     - release 1.0.1, clean checkout and --release: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948

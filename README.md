@@ -25,36 +25,42 @@ cap pins at the top, SLVT share, IR split, floorplan and scan targets).
 configurations (run r27). The commit that records the release carries the tag
 `v1.0`.
 
+Release 1.0.1 (tag `v1.0.1`) is release 1.0 with the revision-B top's
+`[frozen]` table holding its whole layout: ports, netlist, clock tree, pins,
+pin order, outline, placement and the wires of M1 to M9, against revision A's
+routed top before the filler stage. One `make signoff` from a clean checkout
+of commit bf2abe6 (run r28) rebuilt every layout byte for byte as in r27, and
+gave SIGNOFF PASS on all five configurations, with every own check passed;
+`signoff run --release` then passed on each of them (run r28).
+
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
 cell and is proved equivalent to the patched RTL (run r24), and its top is
-revision A's routed top with revision B's engine inside.
+revision A's routed top with revision B's engine inside, unchanged in every
+cell and wire (run r28).
 
 Open, listed in `signoff/pending`:
 
-- One item stays open because the sign-off command can't serve it (a `tool:`
-  row). `cep_top-revb` freezes only ports, netlist and clock tree, from
-  revision A's final netlist, because the command refuses a start equal to
-  the final layout and can't read revision A's routed database, while the
-  top's layout is revision A's, copied unchanged by make.
 - The top's global route ends 13 tracks over the router's reduced capacity
   after repair, on edges that all have free tracks, and detailed routing
-  closes with no marker (run r25, the same layout in r27).
+  closes with no marker (run r25, the same layout in r27 and r28).
 
 The predicate column's global route also ends 4,651 tracks over the router's
 reduced capacity, on edges with free tracks, and routes clean (run r25, whose
-layout r27 rebuilt byte for byte). The engine's
+layout r27 and r28 rebuilt byte for byte). The engine's
 supply grid in revision B is held by sign-off's `[frozen]` layers M1 to M6,
 with the nets that the ECO reroutes excepted by name. Hold margins are thin
-(the engine's +2.9 ps in revision A and +1.4 ps in revision B, run r27). Every figure on
-an SRAM path rests on the macro's typical-only timing view and is an estimate.
+(the engine's +2.9 ps in revision A and +1.4 ps in revision B, runs r27 and
+r28). Every figure on an SRAM path rests on the macro's typical-only timing
+view and is an estimate.
 
 ## Targets and measured results
 
 Both columns come from run r27, the sign-off of every level of both
-revisions from a clean checkout of commit c1d9b63, and its own checks. Its
-layouts equal, byte for byte, those of the earlier runs r24 (revision B's
-ECO) and r25 (revision A). Revision B's top is revision A's layout with
+revisions from a clean checkout of commit c1d9b63, and its own checks; run
+r28, from a clean checkout of commit bf2abe6, gave every figure again. The
+layouts of both runs equal, byte for byte, those of the earlier runs r24
+(revision B's ECO) and r25 (revision A). Revision B's top is revision A's layout with
 revision B's engine, and its predicate column is revision A's. Throughput
 figures, coverage and mutants come from the bench runs of the same
 sign-offs.
