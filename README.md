@@ -43,15 +43,16 @@ Open, listed in `signoff/pending`:
 
 - The top's global route ends 13 tracks over the router's reduced capacity
   after repair, on edges that all have free tracks, and detailed routing
-  closes with no marker (run r25, the same layout in r27 and r28).
+  closes with no marker (run r25 at commit 9aa8331; runs r27 and r28 rebuilt
+  the same layout byte for byte).
 
 The predicate column's global route also ends 4,651 tracks over the router's
-reduced capacity, on edges with free tracks, and routes clean (run r25, whose
-layout r27 and r28 rebuilt byte for byte). The engine's
+reduced capacity, on edges with free tracks, and routes clean (run r25 at
+commit 9aa8331, whose layout r27 and r28 rebuilt byte for byte). The engine's
 supply grid in revision B is held by sign-off's `[frozen]` layers M1 to M6,
 with the nets that the ECO reroutes excepted by name. Hold margins are thin
-(the engine's +2.9 ps in revision A and +1.4 ps in revision B, runs r27 and
-r28). Every figure on an SRAM path rests on the macro's typical-only timing
+(the engine's +2.9 ps in revision A and +1.4 ps in revision B, runs r27 at
+commit c1d9b63 and r28 at commit bf2abe6). Every figure on an SRAM path rests on the macro's typical-only timing
 view and is an estimate.
 
 ## Targets and measured results
