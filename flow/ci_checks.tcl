@@ -5,7 +5,7 @@ set failures 0
 
 # constraints
 # A name that matches nothing shows as an STA warning while the file is read; the Makefile fails on those lines.
-puts "ci: reading sdc/$design.sdc"
+puts "ci: reading sdc/$settings.sdc"
 read_constraints
 puts "ci: constraints read"
 

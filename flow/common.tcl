@@ -3,6 +3,9 @@ set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# settings and constraints of the level, or of one of its speed grades
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : $design}]
+
 # technology and cell views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -47,7 +50,7 @@ foreach block [expr {[info exists ::env(BLOCKS)] ? $::env(BLOCKS) : ""}] {
 
 # router hooks and level settings
 source tools/layout_hooks.tcl
-source flow/$design.tcl
+source flow/$settings.tcl
 
 # load the previous stage
 proc load_stage {stage} {
@@ -75,9 +78,9 @@ proc pad_cells {} {
 
 # functional constraints and wire values
 proc read_constraints {} {
-  global design platform
+  global settings platform
   set ::env(SIGNOFF_MODE) func
-  read_sdc sdc/$design.sdc
+  read_sdc sdc/$settings.sdc
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 }

@@ -12,7 +12,7 @@ foreach name $corners {
 # The level's SDC picks its mode from SIGNOFF_MODE and refers its port delays to the register nearest the mean
 # clock arrival, which only a timed layout can find. The file written here holds the result as plain commands.
 set mode $::env(SIGNOFF_MODE)
-read_sdc sdc/$design.sdc
+read_sdc sdc/$settings.sdc
 
 # write them with a header
 set out $::env(HANDOFF_SDC)
@@ -22,7 +22,7 @@ set text [read $body]
 close $body
 file delete $out.body
 set file [open $out w]
-puts $file "# Constraints of $design in mode $mode, written from sdc/$design.sdc on the routed database by flow/handoff_sdc.tcl"
+puts $file "# Constraints of $design in mode $mode, written from sdc/$settings.sdc on the routed database by flow/handoff_sdc.tcl"
 puts $file "# Port delays refer to the register nearest the mean clock arrival at the corners [join $corners {, }]."
 puts -nonewline $file $text
 close $file
