@@ -412,6 +412,100 @@ raised and lowered in mid-traffic. ``revb_core_reset`` writes ``CONTROL`` =
 the same word, reads the cap as zero, and repeats the hot key past the old cap
 at one timestamp without writing ``CONTROL`` again.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is revision B's RTL implemented again at a core clock of
+1.0 ns, as a second product beside the 850 MHz grade, which stays as released.
+It drops into the 850 MHz grade's place on the chip, so each level keeps the
+released die, core and pins. The sign-off's ``[frozen]`` table holds pins, pin
+order and outline of each level against the released revision-A routed layout
+of that level. Everything inside the outline is laid out anew from synthesis.
+The grade builds in ``build/1ghz/LEVEL`` with the settings of
+``flow/LEVEL_1ghz.tcl`` and the constraints of ``sdc/LEVEL_1ghz.sdc``, and
+``make grade`` builds it, ``make grade-signoff`` signs it off.
+
+Targets. The grade's limits are the released grade's except for these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 850 MHz grade
+     - 1 GHz grade
+   * - Core clock at SS, 0.63 V, 100 C
+     - 1.176 ns
+     - 1.0 ns
+   * - Event ingress outside the top
+     - 765 ps (65%)
+     - 65% of the period, 650 ps
+   * - Match output outside the top
+     - 530 ps
+     - 45% of the period, 450 ps
+   * - Power of one SRAM macro
+     - 3.5 mW
+     - 4.12 mW, scaled with the clock
+
+Shared with the 850 MHz grade are the uncertainties (35 ps setup, 10 ps hold),
+the corners and 5% OCV, the ring clock of 100 MHz with 4.0 ns outside its
+ports, scan shift at 100 MHz, the routing layers, the IR split of 1.4% per
+partition and 1.5% at the top, the SLVT ceiling of 32%, the cell ceilings,
+the throughput and latency goals in cycles, and the outlines. The testbench is
+the released one, run at 1.0 ns.
+
+Port budgets. Shares of logic time follow the period, and wire allowances
+stay in picoseconds, because the wires between the levels do not change with
+the clock. The ring crossings are bounded to one core period, 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Outside
+     - Inside, less 35 ps of uncertainty
+   * - ``evt_*`` at the top
+     - 650 ps (65%)
+     - 315 ps: the pin buffer, a few microns of wire and the predicate's
+       ingress flop
+   * - ``match_*`` at the top
+     - 450 ps (45%)
+     - 515 ps
+   * - ``rst_n`` at the top
+     - 400 ps (40%)
+     - 565 ps to the reset synchronizer and the four port handshakes
+   * - ``evt_*`` of the predicate
+     - 670 ps (65% and 20 ps of the top's wire)
+     - 295 ps
+   * - ``evt_rst_n`` of the predicate
+     - 630 ps (40% and 230 ps of the top's wire)
+     - 335 ps to the recovery check of ``evt_tready``
+   * - ``rst_n`` of each partition
+     - 300 ps (30%)
+     - 665 ps for the reset's own buffer tree
+   * - every other partition port
+     - 500 ps (50%)
+     - 465 ps
+
+A partition's ``rst_n`` comes from one flop of the top (``u_reset``), which
+the grade places at that partition's port mouth, so the top's side of the
+path is one flop and a short wire. Inside the partition the reset reaches
+every register with a synchronous clear, and the released engine's worst path
+used 492 ps from the pin (run r27), which half of 1.0 ns outside would not
+leave.
+
+Thresholds. Synthesis maps from the slow corner's RVT, LVT and SLVT cells and
+puts a faster threshold only where a path needs it, and the repairs may change
+a threshold where they gain time. RVT stays the rule, because leakage at SS
+is several times higher in the faster cells and the ceiling is 32% of the
+cells at each level. The own check counts the share in every routed layout.
+Clock buffers stay LVT, as in the released grade.
+
+Hold. The released engine ends at +1.4 ps of hold (revision B), and flat
+timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
+The grade's repairs therefore pad hold to 10 ps on global routes and to 8 ps
+on extracted wires at every level, and the predicate column's hold ECO to
+15 ps, as released.
+
 RTL freeze
 ----------
 
