@@ -163,3 +163,4 @@ include mk/checks.mk
 include mk/flat.mk
 include mk/revb.mk
 include mk/eco.mk
+include mk/grade.mk

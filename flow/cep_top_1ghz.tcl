@@ -1,0 +1,41 @@
+# Top level layout settings, 1 GHz grade
+# The grade keeps the released top's outline, partition places, strip and grid, and changes what the shorter
+# period asks for.
+source flow/cep_top.tcl
+source flow/pins.tcl
+
+# ports
+# The grade drops into the released top's place on the chip, so every pin stands where the released layout has it.
+proc place_ports {} {
+  copy_pins $::env(PINS_FROM)
+}
+
+# reset flops at the port mouths
+# Each partition takes rst_n from one flop of the top, and the partitions keep 70% of the period for the reset's
+# own tree, so the top's flop for each engine joins that engine's queue region, and the predicate's flop the
+# dispatch region beside the predicate's east pins.
+rename place_regions place_strip_regions
+proc place_regions {} {
+  place_strip_regions
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_reset\.engine_reset_n\[(\d)\]} $name -> engine]} {
+      set group [$block findGroup engine_$engine]
+    } elseif {[regexp {^u_reset\.predicate_reset_n} $name]} {
+      set group [$block findGroup dispatch]
+    } else {
+      continue
+    }
+    $group addInst $inst
+    puts "regions: $name joins [$group getName]"
+  }
+}
+
+# repair margins
+# Flat timing of the hierarchy reads hold 4 to 6 ps worse than a partition alone, so the top's repairs pad hold
+# to 10 ps on estimated wires and 8 ps on extracted ones.
+set setup_margin 15
+set hold_margin 10
+set routed_setup_margin 5
+set routed_hold_margin 8
