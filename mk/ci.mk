@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-revb ci-functions ci-early ci-summary
+.PHONY: ci ci-model ci-function ci-revb ci-grade ci-functions ci-early ci-summary
 
 # model self-test
 ci-model:
@@ -36,10 +36,19 @@ ci-revb: revb-sources
 	    --out $(CI_OUT)/ci_$$config 2>&1 | sed -u "s/^/$$config: /" || exit 1; \
 	done
 
-# Revision B's checks run beside revision A's, on the cores that those leave free, so that they add little time.
-# Their lines carry the configuration's name, because the two sets of checks print at once.
+# the 1 GHz grade on the patched copy: lock, design rules and bench of each of its levels
+GRADE_SIGNOFF_JOBS ?= 2
+ci-grade: revb-sources
+	@for config in $(GRADE_CONFIGS); do \
+	  echo "ci: lock, design and bench of $$config"; \
+	  signoff run signoff/$$config.toml -j $(GRADE_SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(CI_OUT)/ci_$$config 2>&1 | sed -u "s/^/$$config: /" || exit 1; \
+	done
+
+# Revision B's and the grade's checks run beside revision A's, on the cores that those leave free, so that they add
+# little time. Their lines carry the configuration's name, because the sets of checks print at once.
 ci-functions:
-	$(MAKE) -j 2 ci-function ci-revb
+	$(MAKE) -j 3 ci-function ci-revb ci-grade
 
 CI_STEPS := ci-model ci-functions ci-flow ci-floorplan ci-early
 ci: $(CI_STEPS)

@@ -6,16 +6,20 @@ HANDOFF_MODES := func shift
 # levels to hand off
 # Revision A hands off every level from build/LEVEL to build/handoff/LEVEL. The ECO's include names revision B's
 # levels in REVB_LEVELS, and each of them goes from build/LEVEL_revb (or the folder in REVB_DIR_LEVEL) to
-# build/handoff/LEVEL-revb. Such a folder holds the flow's names: 9_final.odb, .def, .gds, .v and .spef, LEVEL.lef
-# and LEVEL_CORNER.lib.
+# build/handoff/LEVEL-revb. The 1 GHz grade's include names its levels in GRADE_HANDOFF_LEVELS, and each of them
+# goes from the grade's folder to build/handoff/LEVEL-1ghz, with the grade's constraints. Such a folder holds the
+# flow's names: 9_final.odb, .def, .gds, .v and .spef, LEVEL.lef and LEVEL_CORNER.lib.
 REVB_LEVELS ?=
-HANDOFF_ENTRIES = $(LEVELS) $(addsuffix -revb,$(REVB_LEVELS))
-handoff_design = $(patsubst %-revb,%,$(1))
-handoff_source = $(if $(filter %-revb,$(1)),$(or $(REVB_DIR_$(call handoff_design,$(1))),$(BUILD)/$(call handoff_design,$(1))_revb),$(BUILD)/$(1))
+GRADE_HANDOFF_LEVELS ?=
+HANDOFF_ENTRIES = $(LEVELS) $(addsuffix -revb,$(REVB_LEVELS)) $(addsuffix -1ghz,$(GRADE_HANDOFF_LEVELS))
+handoff_design = $(patsubst %-1ghz,%,$(patsubst %-revb,%,$(1)))
+handoff_source = $(if $(filter %-1ghz,$(1)),$(GRADE)/$(call handoff_design,$(1)),$(if $(filter %-revb,$(1)),$(or $(REVB_DIR_$(call handoff_design,$(1))),$(BUILD)/$(call handoff_design,$(1))_revb),$(BUILD)/$(1)))
+handoff_settings = $(if $(filter %-1ghz,$(1)),$(call handoff_design,$(1))_1ghz,$(call handoff_design,$(1)))
+handoff_blocks = $(if $(filter %-1ghz,$(1)),$(GRADE),$(BUILD))
 
 # views and constraints that the flow makes for an entry
 handoff_inputs = $(addprefix $(call handoff_source,$(1))/,9_final.odb 9_final.gds $(call handoff_design,$(1)).lef \
-  $(foreach corner,$(CORNERS),$(call handoff_design,$(1))_$(corner).lib)) sdc/$(call handoff_design,$(1)).sdc flow/handoff_sdc.tcl
+  $(foreach corner,$(CORNERS),$(call handoff_design,$(1))_$(corner).lib)) sdc/$(call handoff_settings,$(1)).sdc flow/handoff_sdc.tcl
 
 # files of a hand-off folder
 handoff_files = $(addprefix $(call handoff_design,$(1)),.odb .def .gds .lef $(CORNERS:%=_%.lib) .v .spef $(HANDOFF_MODES:%=_%.sdc))
@@ -26,7 +30,7 @@ handoff_files = $(addprefix $(call handoff_design,$(1)),.odb .def .gds .lef $(CO
 
 # hand-off folder of one entry, checked file by file
 # The top's constraints name only its own ports and registers, so both revisions write them with revision A's
-# partition views.
+# partition views. The 1 GHz grade writes them with its own.
 $(HANDOFF)/%/SHA256SUMS: $$(call handoff_inputs,$$*)
 	@echo "hand-off views of $* from $(call handoff_source,$*)"
 	rm -rf $(@D)
@@ -37,7 +41,8 @@ $(HANDOFF)/%/SHA256SUMS: $$(call handoff_inputs,$$*)
 	cp $(call handoff_source,$*)/9_final.v $(@D)/$(call handoff_design,$*).v
 	cp $(call handoff_source,$*)/9_final.spef $(@D)/$(call handoff_design,$*).spef
 	cp $(addprefix $(call handoff_source,$*)/,$(call handoff_design,$*).lef $(CORNERS:%=$(call handoff_design,$*)_%.lib)) $(@D)/
-	$(foreach mode,$(HANDOFF_MODES),BLOCKS="$(BLOCKS_$(call handoff_design,$*))" BLOCK_DIR=$(BUILD) CORNERS="$(CORNERS)" \
+	$(foreach mode,$(HANDOFF_MODES),SETTINGS=$(call handoff_settings,$*) BLOCKS="$(BLOCKS_$(call handoff_design,$*))" \
+	  BLOCK_DIR=$(call handoff_blocks,$*) CORNERS="$(CORNERS)" \
 	  SIGNOFF_MODE=$(mode) HANDOFF_SDC=$(@D)/$(call handoff_design,$*)_$(mode).sdc \
 	  $(call PNR,$(call handoff_source,$*),$(call handoff_design,$*),flow/handoff_sdc.tcl,$(HANDOFF)/logs/$*_sdc_$(mode).log) &&) true
 	@for file in $(call handoff_files,$*); do \

@@ -22,10 +22,9 @@ project's own checks passed (four-state reset, scan shift through every
 chain of both revisions, flat timing of the hierarchy with either engine,
 cap pins at the top, SLVT share, IR split, floorplan and scan targets).
 `signoff run --release` then gave SIGNOFF PASS on each of the five
-configurations (run r27). The commit that records the release carries the tag
-`v1.0`.
+configurations (run r27). Release 1.0 is commit 4a9a379, which records it.
 
-Release 1.0.1 (tag `v1.0.1`) is release 1.0 with the revision-B top's
+Release 1.0.1 (commit 7e84de2) is release 1.0 with the revision-B top's
 `[frozen]` table holding its whole layout: ports, netlist, clock tree, pins,
 pin order, outline, placement and the wires of M1 to M9, against revision A's
 routed top before the filler stage. One `make signoff` from a clean checkout
