@@ -164,3 +164,4 @@ include mk/flat.mk
 include mk/revb.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/grade_checks.mk

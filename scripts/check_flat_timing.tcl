@@ -311,12 +311,31 @@ set out [expr {$bad_input ? "$build/flat/bad" : "$build/flat"}]
 
 # Revision B takes the engine from its ECO, with the other levels of revision A.
 set folders {}
+set constraints {}
 foreach level $levels {
   dict set folders $level $level
+  dict set constraints $level sdc/$level.sdc
 }
 if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) eq "b"} {
   dict set folders cep_engine cep_engine_revb
   set out [expr {$bad_input ? "$build/flat_revb/bad" : "$build/flat_revb"}]
+}
+
+# A speed grade takes every level from its own folder, each with the grade's constraints.
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
+if {$grade ne ""} {
+  if {$grade ni {1ghz}} {
+    fail "unknown grade $grade (1ghz)"
+  }
+  if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) ne ""} {
+    fail "a grade has its own levels, so FLAT_GRADE and FLAT_REVISION don't go together"
+  }
+  foreach level $levels {
+    dict set folders $level $grade/$level
+    dict set constraints $level sdc/${level}_$grade.sdc
+  }
+  set out [expr {$bad_input ? "$build/flat_$grade/bad" : "$build/flat_$grade"}]
+  say "$grade grade, levels from $build/$grade with the constraints sdc/LEVEL_$grade.sdc"
 }
 if {![info exists ::env(FLAT_SESSION)] || $::env(FLAT_SESSION) eq ""} {
   fail "no session command is given (FLAT_SESSION)"
@@ -335,27 +354,35 @@ foreach level $levels {
     }
     file copy $source $out/inputs/$level.$kind
   }
-  if {![file exists sdc/$level.sdc]} {
-    fail "input sdc/$level.sdc is missing"
+  set sdc [dict get $constraints $level]
+  if {![file exists $sdc]} {
+    fail "input $sdc is missing"
   }
-  file copy sdc/$level.sdc $out/inputs/$level.sdc
+  file copy $sdc $out/inputs/$level.sdc
   set folder $build/[dict get $folders $level]
   say "copied $level from $folder, netlist of [clock format [file mtime $folder/9_final.v] -format %H:%M], parasitics of [clock format [file mtime $folder/9_final.spef] -format %H:%M]"
 }
 
-# bad input: the core clock's period cut from 1176 to 700 ps
+# bad input: the core clock's period cut from 1176 to 700 ps, or from 1000 to 600 ps in the grade
 if {$bad_input} {
   set text [read_file $out/inputs/cep_top.sdc]
   set before "? 10000 : 1176\}"
+  set after "? 10000 : 700\}"
+  set cut 700
+  if {$grade ne ""} {
+    set before "set core_period 1000\n"
+    set after "set core_period 600\n"
+    set cut 600
+  }
   set at [string first $before $text]
   if {$at < 0 || $at != [string last $before $text]} {
     fail "the core clock's period is not where the bad input expects it"
   }
-  set text [string map [list $before "? 10000 : 700\}"] $text]
+  set text [string map [list $before $after] $text]
   set channel [open $out/inputs/cep_top.sdc w]
   puts -nonewline $channel $text
   close $channel
-  say "bad input: core clock period cut to 700 ps in $out/inputs/cep_top.sdc"
+  say "bad input: core clock period cut to $cut ps in $out/inputs/cep_top.sdc"
 }
 
 # the flat hierarchy in each mode at each corner, then each partition alone for comparison

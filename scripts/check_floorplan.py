@@ -32,6 +32,7 @@ UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 6.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+GRADES = ["1ghz"]
 
 failures = []
 
@@ -42,13 +43,18 @@ def report(ok, text):
         failures.append(text)
 
 
-def read_settings(level):
-    settings = {}
+def read_settings(level, follow=False, settings=None):
+    settings = {} if settings is None else settings
     with open(f"flow/{level}.tcl") as source:
         for line in source:
             match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
+
+            # read a sourced file in its place, as a grade's settings source the released level's
+            sourced = re.match(r"\s*source\s+flow/(\w+)\.tcl\s*$", line)
+            if follow and sourced:
+                read_settings(sourced.group(1), follow, settings)
     return settings
 
 
@@ -138,11 +144,27 @@ def boxes_overlap(a, b):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py LEVEL DEF")
-    level, def_path = sys.argv[1], sys.argv[2]
+    arguments = sys.argv[1:]
+    grade = None
+    if arguments[:1] == ["--grade"] and len(arguments) > 1:
+        grade = arguments[1]
+        arguments = arguments[2:]
+        if grade not in GRADES:
+            sys.exit(f"unknown grade {grade} ({', '.join(GRADES)})")
+    if len(arguments) != 2:
+        sys.exit("usage: check_floorplan.py [--grade GRADE] LEVEL DEF")
+    level, def_path = arguments
     targets = TARGETS[level]
-    settings = read_settings(level)
+    settings_name = f"{level}_{grade}" if grade else level
+    if grade and not os.path.exists(f"flow/{settings_name}.tcl"):
+        print(f"FAIL  flow/{settings_name}.tcl is missing")
+        sys.exit(1)
+    settings = read_settings(settings_name, follow=bool(grade))
+    if grade:
+        print(f"{grade} grade, settings of flow/{settings_name}.tcl and the files that it sources")
+    if not os.path.exists(def_path):
+        print(f"FAIL  {def_path} is missing")
+        sys.exit(1)
     print(f"checking {def_path} against the targets of {level}")
 
     # views
@@ -152,6 +174,10 @@ def main():
     read_lef(f"{PLATFORM}/lef/fakeram_256x128.lef", masters)
     for block in ("cep_engine", "cep_predicate"):
         view = f"build/{block}/{block}.lef"
+        if grade:
+            view = os.path.join(os.environ.get("BUILD", "build"), grade, block, f"{block}.lef")
+            if level == "cep_top" and not os.path.exists(view):
+                report(False, f"the {grade} grade's view {view} is missing")
         if level == "cep_top" and os.path.exists(view):
             read_lef(view, masters)
     design = read_def(def_path)

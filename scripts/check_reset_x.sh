@@ -14,15 +14,45 @@ fail() {
   exit 1
 }
 
-# a copy of the engine netlist whose credit flop has lost its data input, to see the check fail
+# read the options
+# The bad input is a copy of the engine netlist whose credit flop has lost its data input, to see the check fail.
 bad_input=0
-if [ "${1:-}" = "--bad-input" ]; then
-  bad_input=1
-  shift
+grade=
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bad-input)
+      bad_input=1
+      shift
+      ;;
+    --grade)
+      [ $# -ge 2 ] || fail "--grade needs a grade name, such as 1ghz"
+      grade=$2
+      shift 2
+      ;;
+    *) break ;;
+  esac
+done
+
+# sources and netlists of the released levels, or of a speed grade
+sources=rtl
+netlists=$build
+suffix=
+case $grade in
+  "") ;;
+  1ghz)
+    sources=$build/revb/rtl
+    netlists=$build/1ghz
+    suffix=_1ghz
+    ;;
+  *) fail "unknown grade $grade (1ghz)" ;;
+esac
+if [ -n "$grade" ]; then
+  [ -f "$sources/cep_engine.sv" ] || fail "$sources holds no RTL of the $grade grade (make revb-sources writes it)"
+  echo "reset-x: $grade grade, RTL from $sources and netlists from $netlists"
 fi
-out=${RESET_X_OUT:-$build/checks/reset_x}
+out=${RESET_X_OUT:-$build/checks/reset_x$suffix}
 if [ $bad_input -eq 1 ]; then
-  out=${RESET_X_OUT:-$build/checks/bad/reset_x}
+  out=${RESET_X_OUT:-$build/checks/bad/reset_x$suffix}
 fi
 configurations=("$@")
 if [ ${#configurations[@]} -eq 0 ]; then
@@ -45,10 +75,10 @@ for configuration in "${configurations[@]}"; do
   esac
 done
 for level in $(printf '%s\n' "${needed[@]}" | sort -u); do
-  [ -f "$build/$level/1_synth.v" ] || fail "$build/$level/1_synth.v is missing"
+  [ -f "$netlists/$level/1_synth.v" ] || fail "$netlists/$level/1_synth.v is missing"
   mkdir -p "$out/$level"
-  cp "$build/$level/1_synth.v" "$out/$level/1_synth.v"
-  echo "reset-x: copied $build/$level/1_synth.v ($(date -r "$build/$level/1_synth.v" +%H:%M:%S)) into $out/$level"
+  cp "$netlists/$level/1_synth.v" "$out/$level/1_synth.v"
+  echo "reset-x: copied $netlists/$level/1_synth.v ($(date -r "$netlists/$level/1_synth.v" +%H:%M:%S)) into $out/$level"
 done
 
 # break the credit flop of the engine copy
@@ -73,7 +103,7 @@ done
 
 # RTL without the modules that a netlist replaces
 rtl_except() {
-  for file in rtl/*.sv; do
+  for file in "$sources"/*.sv; do
     case " $* " in
       *" $file "*) ;;
       *) echo "$file" ;;
@@ -93,7 +123,7 @@ for configuration in "${configurations[@]}"; do
       echo tb/ICGx1_ASAP7_75t_R.v >> "$work/files.f"
       ;;
     cep_engine|cep_predicate)
-      rtl_except "rtl/$configuration.sv" > "$work/files.f"
+      rtl_except "$sources/$configuration.sv" > "$work/files.f"
       echo "$out/$configuration/1_synth.v" >> "$work/files.f"
       printf '%s\n' "${models[@]}" >> "$work/files.f"
       ;;

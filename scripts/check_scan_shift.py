@@ -27,6 +27,10 @@ SOURCES = {
 REVISION_LEVELS = {"a": LEVELS, "b": ["cep_engine", "cep_top"]}
 source_of = SOURCES["a"]
 
+# folder of each level of a speed grade, which builds revision B anew with settings of its own
+GRADES = {"1ghz": {level: (os.path.join("1ghz", level), "4_gplace.log") for level in LEVELS}}
+settings_suffix = ""
+
 # chains of the top that run through the partitions: top chain, partition instance, partition chain
 PARTITION_CHAINS = [(2, "cep_predicate", 0), (3, "cep_predicate", 1)] + [
     (4 + 2 * engine + chain, "cep_engine", chain) for engine in range(4) for chain in range(2)]
@@ -114,7 +118,25 @@ def break_chains(work, stage):
           f"and scan_out[1] cut from its last flop, in {work}")
 
 
+def settings_text(path):
+    # a grade's settings file with the files that it sources in their places
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    lines = []
+    for line in open(path):
+        sourced = re.match(r"\s*source\s+(flow/\S+\.tcl)\s*$", line)
+        lines.append(settings_text(sourced.group(1)) if sourced else line)
+    return "".join(lines)
+
+
 def chain_settings(level):
+    if settings_suffix:
+        path = f"flow/{level}{settings_suffix}.tcl"
+        matches = list(re.finditer(r"^\s*set\s+scan_chains\s+\{([^}]*)\}", settings_text(path), re.MULTILINE))
+        if not matches:
+            fail(f"{path} sets no scan_chains, nor does a file that it sources")
+        words = matches[-1].group(1).split()
+        return {int(chain): clock for chain, clock in zip(words[0::2], words[1::2])}
     with open(f"flow/{level}.tcl") as source:
         match = re.search(r"^\s*set\s+scan_chains\s+\{([^}]*)\}", source.read(), re.MULTILINE)
     if not match:
@@ -306,6 +328,8 @@ def main():
     parser.add_argument("--build", default=build)
     parser.add_argument("--revision", choices=sorted(SOURCES), default="a",
                         help="b takes the engine from the ECO of revision B, with the top's layout of revision A")
+    parser.add_argument("--grade", choices=sorted(GRADES),
+                        help="check a speed grade's levels, built from revision B in a folder of the grade")
     parser.add_argument("--out")
     parser.add_argument("--stage", default="5_place", help="layout stage whose DEF is simulated, such as 9_final")
     parser.add_argument("--patterns", type=int, default=128)
@@ -313,11 +337,18 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--bad-input", action="store_true", help="check a broken copy of the engine, which must fail")
     args = parser.parse_args()
-    global source_of
+    global source_of, settings_suffix
     source_of = SOURCES[args.revision]
     suffix = "" if args.revision == "a" else f"_rev{args.revision}"
     if not args.levels:
         args.levels = REVISION_LEVELS[args.revision]
+    if args.grade:
+        if args.revision != "a":
+            fail("a grade has its own sources, so --grade and --revision don't go together")
+        source_of = GRADES[args.grade]
+        settings_suffix = suffix = f"_{args.grade}"
+        print(f"scan-shift: {args.grade} grade, levels from "
+              f"{', '.join(os.path.join(args.build, folder) for folder, _ in source_of.values())}")
     if args.bad_input:
         args.levels = ["cep_engine"]
         if args.out is None:

@@ -14,6 +14,9 @@ IR_TOTAL_LIMIT_PCT = 3.0
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL_THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
+# speed grades, each with its own folder of levels and its own sign-off names
+GRADES = ["1ghz"]
+
 failures = []
 
 
@@ -103,25 +106,25 @@ def ir_figure(path):
     return float(value), check.get("status")
 
 
-def ir_share(level):
-    with open(f"signoff/{level}.limits.toml", "rb") as source:
+def ir_share(level, suffix=""):
+    with open(f"signoff/{level}{suffix}.limits.toml", "rb") as source:
         limits = tomllib.load(source)
     return limits.get("limits", {}).get("ir_drop_pct")
 
 
-def check_ir(reports):
+def check_ir(reports, suffix=""):
     print(f"checking the IR split: the worst partition and the top together under {IR_TOTAL_LIMIT_PCT:.0f}%")
 
     # shares of the limits files
     shares = {}
     for level in LEVELS:
         try:
-            shares[level] = ir_share(level)
+            shares[level] = ir_share(level, suffix)
         except (OSError, tomllib.TOMLDecodeError) as error:
             report(False, f"{level}: no IR share ({error})")
             continue
         if shares[level] is None:
-            report(False, f"{level}: signoff/{level}.limits.toml sets no ir_drop_pct")
+            report(False, f"{level}: signoff/{level}{suffix}.limits.toml sets no ir_drop_pct")
     if all(shares.get(level) is not None for level in LEVELS):
         worst_share = max(shares[level] for level in PARTITIONS)
         report(worst_share + shares["cep_top"] < IR_TOTAL_LIMIT_PCT,
@@ -131,7 +134,7 @@ def check_ir(reports):
     # drops that the sign-off reports measured
     drops = {}
     for level in LEVELS:
-        path = os.path.join(reports, level, "report.json")
+        path = os.path.join(reports, level + suffix, "report.json")
         if not os.path.exists(path):
             report(False, f"{level}: no sign-off report {path}")
             continue
@@ -152,7 +155,7 @@ def check_ir(reports):
         report(False, "the IR split can't be judged without the sign-off report of every level")
 
 
-def make_bad_input(build, out):
+def make_bad_input(build, out, suffix=""):
     # an engine layout with half its RVT cells made SLVT, and reports whose drops add to over 3%
     source = layout_of(build, "cep_engine", None)
     if source is None:
@@ -176,8 +179,8 @@ def make_bad_input(build, out):
             copy.write(line)
     drops = {"cep_engine": 1.35, "cep_predicate": 1.38, "cep_top": 1.7}
     for level, drop in drops.items():
-        os.makedirs(os.path.join(out, "signoff", level), exist_ok=True)
-        with open(os.path.join(out, "signoff", level, "report.json"), "w") as report_file:
+        os.makedirs(os.path.join(out, "signoff", level + suffix), exist_ok=True)
+        with open(os.path.join(out, "signoff", level + suffix, "report.json"), "w") as report_file:
             json.dump({"name": level, "verdict": "FAIL", "not_run": [], "figures": {"ir_drop_pct": drop},
                        "checks": {"ir": {"status": "pass" if drop <= 1.5 else "fail", "items": [],
                                          "figures": {"ir_drop_pct": {"value": drop, "recorded": True, "scale": 1}}}}},
@@ -197,11 +200,19 @@ def main():
     parser.add_argument("--reports", default=os.path.join(build, "signoff"),
                         help="folder of the sign-off runs, one per level")
     parser.add_argument("--only", choices=["slvt", "ir"], help="run one of the two checks")
+    parser.add_argument("--grade", choices=GRADES,
+                        help="check a speed grade: its levels in BUILD/GRADE and its sign-off runs LEVEL_GRADE")
     parser.add_argument("--bad-input", action="store_true", help="check a made-up bad engine layout and reports")
     args = parser.parse_args()
+    suffix = ""
+    if args.grade:
+        suffix = f"_{args.grade}"
+        args.build = os.path.join(args.build, args.grade)
+        print(f"{args.grade} grade: levels from {args.build}, sign-off runs "
+              f"{', '.join(os.path.join(args.reports, level + suffix) for level in LEVELS)}")
     if args.bad_input:
-        out = os.path.join(build, "checks", "bad", "targets")
-        stage = make_bad_input(args.build, out)
+        out = os.path.join(build, "checks", "bad", "targets" + suffix)
+        stage = make_bad_input(args.build, out, suffix)
         args.build, args.reports, args.stage, args.levels = out, os.path.join(out, "signoff"), stage, ["cep_engine"]
     for level in args.levels:
         if level not in LEVELS:
@@ -210,7 +221,7 @@ def main():
     if args.only in (None, "slvt"):
         check_thresholds(args.build, args.levels, args.stage)
     if args.only in (None, "ir"):
-        check_ir(args.reports)
+        check_ir(args.reports, suffix)
 
     if failures:
         print(f"{len(failures)} checks failed")
