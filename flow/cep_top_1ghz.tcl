@@ -39,3 +39,9 @@ set setup_margin 15
 set hold_margin 10
 set routed_setup_margin 5
 set routed_hold_margin 8
+
+# slew margin
+# scan_en_n runs from one inverter across the strip to the muxes of the four flops with an asynchronous clear, at
+# the west pins, the east pins and the ring stop. Sign-off's extraction read its slew 30 ps over the limit where
+# the router's read it within, so the electrical repairs keep 20% of the limit in hand.
+set slew_margin 20

@@ -76,6 +76,15 @@ proc pad_cells {} {
   }
 }
 
+# electrical repair, with the slew margin of the level's settings where they give one
+proc repair_electrical {} {
+  if {[info exists ::slew_margin]} {
+    repair_design -slew_margin $::slew_margin
+  } else {
+    repair_design
+  }
+}
+
 # functional constraints and wire values
 proc read_constraints {} {
   global settings platform

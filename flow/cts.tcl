@@ -94,7 +94,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 
 # repair on estimated wires at every corner
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -21,7 +21,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # repair on the global routes at every corner
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

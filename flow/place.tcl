@@ -15,7 +15,7 @@ if {[info exists port_buffers_kept] && $port_buffers_kept} {
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_electrical
 report_worst_slack -max -digits 3
 
 # setup repair on estimated wires
