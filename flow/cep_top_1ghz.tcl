@@ -40,8 +40,9 @@ set hold_margin 10
 set routed_setup_margin 5
 set routed_hold_margin 8
 
-# slew margin
+# scan enable in the electrical repairs
 # scan_en_n runs from one inverter across the strip to the muxes of the four flops with an asynchronous clear, at
-# the west pins, the east pins and the ring stop. Sign-off's extraction read its slew 30 ps over the limit where
-# the router's read it within, so the electrical repairs keep 20% of the limit in hand.
-set slew_margin 20
+# the west pins, the east pins and the ring stop, and carries 30 fF of wire. Sign-off read its slew at up to
+# 436 ps against the limit of 320, where the router, which holds scan_en constant, read none, so the repairs take
+# scan_en as switching.
+set repair_scan_enable 1

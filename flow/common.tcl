@@ -76,10 +76,15 @@ proc pad_cells {} {
   }
 }
 
-# electrical repair, with the slew margin of the level's settings where they give one
+# electrical repair
+# Under the func mode's case analysis the timer gives scan_en and its inverse no slew, so a long scan_en_n stays
+# on a small inverter, while sign-off checks the slew of every net. Levels whose settings ask for it repair with
+# scan_en free.
 proc repair_electrical {} {
-  if {[info exists ::slew_margin]} {
-    repair_design -slew_margin $::slew_margin
+  if {[info exists ::repair_scan_enable] && $::repair_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
   } else {
     repair_design
   }
