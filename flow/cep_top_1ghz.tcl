@@ -46,3 +46,30 @@ set routed_hold_margin 8
 # 436 ps against the limit of 320, where the router, which holds scan_en constant, read none, so the repairs take
 # scan_en as switching.
 set repair_scan_enable 1
+
+# later clock at the predicate column
+# The column's tree is long and mostly wire, so it scales less between corners than the top's deep tree, and the
+# column's registers are clocked about 40 ps before the top's at the slow corner and about 47 ps after them at the
+# fast one. The event inputs need the later edge at the slow corner, where their setup is thinnest, and keep about
+# 28 ps of hold at the fast one, so a buffer beside the column's clock pin delays its edge. Two buffers left the
+# column's evt_tready output and the event inputs' hold under 4 ps in flat timing.
+set predicate_clock_buffers 1
+proc adjust_clock_tree {} {
+  global predicate_clock_buffers
+  set block [ord::get_db_block]
+  set pin [[$block findInst u_predicate] findITerm clk]
+  set box [$pin getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set before [get_property [get_pins u_predicate/clk] arrival_max_rise]
+  for {set count 0} {$count < $predicate_clock_buffers} {incr count} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_predicate/clk] -location [list [expr {$x + 2.0}] $y] \
+      -buffer_name predicate_clock_delay -net_name predicate_clock_delay
+  }
+  estimate_parasitics -placement
+  set after [get_property [get_pins u_predicate/clk] arrival_max_rise]
+  puts [format "clock: %d buffers ahead of u_predicate/clk move its edge from %.1f to %.1f ps" \
+    $predicate_clock_buffers $before $after]
+}

@@ -86,6 +86,11 @@ foreach pin $sram_clocks {
   puts "clock: [[$pin getInst] getName]/clk on [$net getName], above [$best getName], [format %.1f [ord::dbu_to_microns $distance]] um away"
 }
 
+# skew that the level's settings add to the tree
+if {[llength [info procs adjust_clock_tree]] > 0} {
+  adjust_clock_tree
+}
+
 # port budgets against the tree
 set ::clock_tree_built 1
 read_constraints

@@ -26,12 +26,13 @@ set ingress_inputs [get_ports {evt_tvalid evt_tdata*}]
 set ingress_outputs [get_ports evt_tready]
 set reset [get_ports rst_n]
 set event_reset [get_ports evt_rst_n]
-set inputs [get_ports {pv_credit cfg_valid cfg_write cfg_addr* cfg_wdata* scan_in*}]
+set scan_inputs [get_ports scan_in*]
+set inputs [get_ports {pv_credit cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set outputs [get_ports {pv_valid pv_key* pv_time* pv_vector* cfg_rvalid cfg_rdata* cfg_rerror scan_out*}]
 set_load 10 [all_outputs]
 # Timing views are written without a driver, so that the top does not count it twice.
 if {![info exists ::env(SDC_BLOCK_VIEW)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports clk] $ingress_inputs $reset $event_reset $inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports clk] $ingress_inputs $reset $event_reset $scan_inputs $inputs]
 }
 
 # event ingress
@@ -41,9 +42,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ingress [expr {$period * 0.65 + 20}]
 set_input_delay {*}$outside -max $ingress $ingress_inputs
-# The top's tree reaches this column's clock pin early against its own registers, and the top has no rows beside
-# the west pins for a hold buffer, so the ingress inputs keep 20 ps of hold in hand here.
-set_input_delay {*}$outside -min -20 $ingress_inputs
+# The top's tree clocks this column later than the engines, which set the mean arrival, and flat timing of the
+# hierarchy read the hold of these paths about 11 ps worse than the column alone, while the top has no rows beside
+# the west pins for a hold buffer. So the ingress inputs keep 24 ps of hold in hand here, 4 ps more than in the
+# released grade. Each picosecond more costs the top's ingress paths about two of setup at the slow corner.
+set pin_hold 24
+set_input_delay {*}$outside -min [expr {-$pin_hold}] $ingress_inputs
 set_output_delay {*}$outside -max $ingress $ingress_outputs
 set_output_delay {*}$outside -min 0 $ingress_outputs
 
@@ -55,6 +59,12 @@ set_input_delay {*}$outside -max $half $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $half $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# scan inputs
+# Chains 2 and 3 come straight from the top's scan_in pins through one buffer, like the event inputs, so they keep
+# the same hold in hand.
+set_input_delay {*}$outside -max $half $scan_inputs
+set_input_delay {*}$outside -min [expr {-$pin_hold}] $scan_inputs
 
 # core reset
 # The top drives rst_n from one flop at this column's port mouth, while here it fans out to every register, so 30%
