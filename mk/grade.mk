@@ -30,10 +30,12 @@ $(1)_1ghz-synth: $(GRADE)/$(1)/1_synth.v
 endef
 
 # one layout stage of one level of the grade
-# The floorplan copies the pins of the released layout, which is revision A's routed level.
-GRADE_INPUTS_2_floorplan = $(BUILD)/$(1)/9_final.def flow/pins.tcl
+# The floorplan copies the pins of the released layout, which is revision A's routed level. The final stage writes
+# its DEF beside the database, so the database stands for it.
+GRADE_INPUTS_2_floorplan = $(BUILD)/$(1)/9_final.def
+GRADE_NEEDS_2_floorplan = $(BUILD)/$(1)/9_final.odb
 define grade_stage_rules
-$(GRADE)/$(1)/$(2).sha: FORCE | $(GRADE)/$(1)/$(PREVIOUS_$(2)) $(call GRADE_INPUTS_$(2),$(1))
+$(GRADE)/$(1)/$(2).sha: FORCE | $(GRADE)/$(1)/$(PREVIOUS_$(2)) $(call GRADE_NEEDS_$(2),$(1))
 	$$(call stamp,$(GRADE)/$(1)/$(PREVIOUS_$(2)) $(STAGE_SCRIPTS_$(2)) $(FLOW_COMMON) flow/$(1).tcl flow/$(1)_1ghz.tcl \
 	  flow/pins.tcl sdc/$(1)_1ghz.sdc $(GRADE_VIEWS_$(1)) $(call GRADE_INPUTS_$(2),$(1)))
 $(GRADE)/$(1)/$(2).odb: $(GRADE)/$(1)/$(2).sha
