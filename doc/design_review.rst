@@ -8,7 +8,10 @@ They come from the run records. Rows C1 to C3 come from a review of the changed
 plan (expiry epochs, the record stall, the write buffer's issue hold, six run
 slots, the outlines and the strip, the ring port rule and revision B), made
 from the requirements, the plan, the interface guide and this table, with the
-RTL read only where they left a case open. Each finding below gives the case that failed, its severity, what was
+RTL read only where they left a case open. Rows G1 to G3 come from a review of
+the 1 GHz grade's targets and budgets, which recomputed the released figures at
+1.0 ns from the grade's limits, its plan section and the released constraints
+and run records. Each finding below gives the case that failed, its severity, what was
 changed, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument. A row whose cover does not exist yet says so.
 
@@ -208,3 +211,45 @@ changed, and the test or run that covers it. Bench runs are named by their
        zero.
      - revision-B bench ``revb_core_reset`` (cap written, core reset,
        ``CONTROL`` read back, then forks past the old cap), run r23
+   * - G1
+     - At release the top's worst path starts at ``evt_tvalid`` and uses
+       301 ps inside the block (1,176 - 765 - 35 - 75). The grade's ingress
+       budget is 65% of the period, so at 1.0 ns 650 ps stand outside and the
+       path keeps about +14 ps. Held to the released 765 ps it would miss by
+       101 ps, and the port registers can take at most 50 ps of skew. The
+       shares therefore hand the chip a shorter route: 650 ps in place of
+       765 ps for ingress (115 ps less) and 450 ps in place of 530 ps for the
+       host side of the match output (80 ps less).
+     - high
+     - The integration notes state both outside budgets in picoseconds as the
+       condition under which the grade drops into the 850 MHz grade's place,
+       in the grade's pin table, with what the chip must shorten. The run
+       record keeps the ingress path's own slack at the top.
+     - sign-off of ``cep_top_1ghz`` at 1.0 ns, and flat timing at 1.0 ns,
+       run r29
+   * - G2
+     - The released engine's worst path runs from ``rst_n`` (588 ps outside)
+       through the reset's buffer tree to ``u_record_sender.rec_count[2]`` and
+       uses 492 ps inside. With half of 1.0 ns outside it misses by 27 ps
+       before any other path counts, although the top's side of that path is
+       one flop and a wire across the strip. The predicate's ``rst_n`` crosses
+       its 238 um column in the same way.
+     - medium
+     - Each partition's ``rst_n`` keeps 30% of the period outside (300 ps) in
+       the grade's constraints and sign-off configurations, and the top's
+       reset flop for each partition is held in that partition's strip region
+       at its port mouth during global placement.
+     - sign-off of ``cep_engine_1ghz`` and ``cep_predicate_1ghz``, and flat
+       timing at 1.0 ns (the top's side of each reset path), run r29
+   * - G3
+     - The predicate's constraints scale the top's wires with the period: the
+       ingress budget is the period times 785/1176 and ``evt_rst_n`` keeps a
+       tenth of the period for the top's wire from its south pin. At 1.0 ns
+       the top's share falls from 20 to 17.5 ps and from 117.6 to 100 ps,
+       while the wires stay as they are (about 209 ps on the ``evt_rst_n``
+       route in the released flat run).
+     - low
+     - The grade gives wire allowances in picoseconds and shares of logic time
+       as shares: the event ports keep 65% and 20 ps, ``evt_rst_n`` the top's
+       40% and 230 ps.
+     - flat timing of the hierarchy at 1.0 ns, run r29

@@ -84,9 +84,9 @@ registers. Every minimum delay outside is 0. The block was closed with a
 
 In the shift mode every port has at least 4.0 ns outside. The mean clock
 arrival at the top's own registers, from a ``BUFx2_ASAP7_75t_R`` at the pin,
-is 356 ps for ``clk`` and 96 ps for ``ring_clk`` at the slow corner, 262 ps and
-69 ps at the typical corner, and 210 ps and 54 ps at the fast corner (measured
-on the routed top of run r20). The Liberty views carry this latency in their
+is 396 ps for ``clk`` and 67 ps for ``ring_clk`` at the slow corner, 297 ps and
+49 ps at the typical corner, and 241 ps and 39 ps at the fast corner (the
+sign-off of the released top in run r27, and again in run r30). The Liberty views carry this latency in their
 arcs. If you time against the budgets instead, your registers at the other end
 of each path must see the edge at that time.
 
@@ -287,3 +287,76 @@ logic, and its hold slack inside the engine is 1.4 ps where revision A's is
 ``make handoff`` or by ``make cep_engine-revb-handoff`` and
 ``make cep_top-revb-handoff``. The predicate column is the same in both
 revisions.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is revision B implemented again for a core clock of 1.0 ns. It
+has the same function, registers, pins, outline and supply as revision B of
+the 850 MHz grade, so it drops into the same place on your chip, with the same
+pin positions on the same layers. Its layout inside the outline is its own:
+the partitions and the top were synthesized, placed and routed again, and the
+timing views differ.
+
+The grade drops in only if your chip meets the budgets below, which are in
+picoseconds because your routes do not shrink with the clock. They count from
+the mean clock arrival at the top's own registers, as in the 850 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside at 1.0 ns
+     - Against the 850 MHz grade
+   * - Event ingress, ``evt_*``
+     - 650 ps in and out (65% of the period)
+     - 115 ps less than 765 ps
+   * - Match output, ``match_*``
+     - 450 ps in and out (45% of the period)
+     - 80 ps less than 530 ps
+   * - Core reset, ``rst_n``
+     - 400 ps in (40%), for recovery and removal
+     - 70 ps less than 470 ps
+   * - Scan chains 1 to 11 in func
+     - 400 ps in and out (40%)
+     - 70 ps less than 470 ps
+   * - Register ring, ring reset, scan chain 0
+     - 4.0 ns, unchanged
+     - the same
+   * - Shift mode
+     - at least 4.0 ns on every port, unchanged
+     - the same
+
+The event ingress is the tightest of these. The parser's flops sit across your
+die with no register slot on the route, and the 850 MHz grade gave that route
+765 ps. At 1.0 ns it must arrive within 650 ps, so you must shorten the route
+by 115 ps (a register slot nearer the block, or a faster route on higher
+layers), and give the match output's host side 80 ps less. The block keeps
+only a little in hand on the ingress side: its worst ingress path meets the
+650 ps budget with +21.7 ps of setup slack at the slow corner (run r30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz grade, revision B
+     - 1 GHz grade
+   * - Core clock
+     - 1.176 ns
+     - 1.0 ns
+   * - Mean clock arrival at the top's registers (slow, typical, fast)
+     - 396, 297 and 241 ps (run r27)
+     - 416, 310 and 249 ps (run r30)
+   * - Power on the sustained workload, typical corner
+     - 133.0 mW (run r28)
+     - 155.4 mW (run r30)
+   * - SRAM macro power taken for IR drop
+     - 3.5 mW
+     - 4.12 mW
+
+``make handoff`` writes the grade's views to ``build/handoff/LEVEL-1ghz/``
+(``cep_engine-1ghz``, ``cep_predicate-1ghz`` and ``cep_top-1ghz``) under the
+same file names as the other levels, and ``make LEVEL-1ghz-handoff`` writes one
+of them. Their SDC files hold the grade's constraints. ``make grade`` rebuilds
+the grade's layouts and views in ``build/1ghz/``, and ``make grade-signoff``
+signs them off.

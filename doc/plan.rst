@@ -474,7 +474,7 @@ the clock. The ring crossings are bounded to one core period, 1.0 ns.
      - 400 ps (40%)
      - 565 ps to the reset synchronizer and the four port handshakes
    * - ``evt_*`` of the predicate
-     - 670 ps (65% and 20 ps of the top's wire)
+     - 670 ps (65% and 20 ps of the top's wire), and 24 ps of hold in hand
      - 295 ps
    * - ``evt_rst_n`` of the predicate
      - 630 ps (40% and 230 ps of the top's wire)
@@ -492,6 +492,16 @@ path is one flop and a short wire. Inside the partition the reset reaches
 every register with a synchronous clear, and the released engine's worst path
 used 492 ps from the pin (run r27), which half of 1.0 ns outside would not
 leave.
+
+Clock at the predicate column. The column's own tree is long and mostly wire,
+so it scales less between corners than the top's tree, which is deeper because
+it meets the engines' registers. Its registers are clocked about 40 ps before
+the top's own at the slow corner and about 47 ps after the engines' at the
+fast one (run r29). The event inputs need the later edge at the slow corner
+and hold at the fast one. The grade's top therefore puts one buffer ahead of
+the column's clock pin after the tree is built, which moves the column's edge
+by about 26 ps, and the column's event and scan inputs keep 24 ps of hold in
+hand, against 20 ps in the 850 MHz grade.
 
 Thresholds. Synthesis maps from the slow corner's RVT, LVT and SLVT cells and
 puts a faster threshold only where a path needs it, and the repairs may change

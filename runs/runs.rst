@@ -668,3 +668,63 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,132
      - 27,948
+   * - `r29 <r29_1ghz_grade.rst>`_
+     - ``cep_engine_1ghz``
+     - sign-off on the working build: PASS
+     - +0.042
+     - 0
+     - +0.007
+     - 
+     - 0
+     - 
+     - 
+   * - `r29 <r29_1ghz_grade.rst>`_
+     - ``cep_predicate_1ghz``
+     - sign-off on the working build: PASS
+     - +0.025
+     - 0
+     - +0.010
+     - 
+     - 0
+     - 
+     - 
+   * - `r29 <r29_1ghz_grade.rst>`_
+     - ``cep_top_1ghz``
+     - sign-off on the working build: 27 passed, 3 errored, passed again alone
+     - +0.022
+     - 0
+     - +0.010
+     - 
+     - 0
+     - 
+     - 
+   * - `r30 <r30_clean_both_grades.rst>`_
+     - ``cep_engine_1ghz``
+     - clean checkout and --release: PASS
+     - +0.042
+     - 0
+     - +0.007
+     - 2
+     - 0
+     - 10,103
+     - 27,774
+   * - `r30 <r30_clean_both_grades.rst>`_
+     - ``cep_predicate_1ghz``
+     - clean checkout and --release: PASS
+     - +0.025
+     - 0
+     - +0.010
+     - 2,518
+     - 0
+     - 2,849
+     - 19,087
+   * - `r30 <r30_clean_both_grades.rst>`_
+     - ``cep_top_1ghz``
+     - clean checkout: PASS; --release stopped by the out-of-memory killer
+     - +0.022
+     - 0
+     - +0.010
+     - 9
+     - 0
+     - 82,974
+     - 26,142

@@ -34,6 +34,23 @@ cep_engine-revb,setup_slack_ns,0.064689
 cep_engine-revb,synth_cells,22230
 cep_engine-revb,timed_endpoints,27034
 cep_engine-revb,wire_length_um,217202
+cep_engine_1ghz,bench_engine_events_per_kcycle,899
+cep_engine_1ghz,bench_events_per_kcycle,1000
+cep_engine_1ghz,bench_hot_engine_events_per_kcycle,875
+cep_engine_1ghz,bench_hot_events_per_kcycle,515
+cep_engine_1ghz,bench_latency,15
+cep_engine_1ghz,cell_area_um2,4485.19
+cep_engine_1ghz,core_area_um2,18198.9
+cep_engine_1ghz,die_area_um2,18509
+cep_engine_1ghz,excepted_endpoints,0
+cep_engine_1ghz,exceptions,1
+cep_engine_1ghz,hold_slack_ns,0.007387
+cep_engine_1ghz,period_ns,1
+cep_engine_1ghz,power_mw,34.2431
+cep_engine_1ghz,setup_slack_ns,0.042403
+cep_engine_1ghz,synth_cells,22470
+cep_engine_1ghz,timed_endpoints,27034
+cep_engine_1ghz,wire_length_um,225949
 cep_predicate,bench_engine_events_per_kcycle,899
 cep_predicate,bench_events_per_kcycle,1000
 cep_predicate,bench_hot_engine_events_per_kcycle,875
@@ -51,6 +68,23 @@ cep_predicate,setup_slack_ns,0.049274
 cep_predicate,synth_cells,14509
 cep_predicate,timed_endpoints,14816
 cep_predicate,wire_length_um,172283
+cep_predicate_1ghz,bench_engine_events_per_kcycle,899
+cep_predicate_1ghz,bench_events_per_kcycle,1000
+cep_predicate_1ghz,bench_hot_engine_events_per_kcycle,875
+cep_predicate_1ghz,bench_hot_events_per_kcycle,515
+cep_predicate_1ghz,bench_latency,15
+cep_predicate_1ghz,cell_area_um2,2848.86
+cep_predicate_1ghz,core_area_um2,4203.59
+cep_predicate_1ghz,die_area_um2,4480.2
+cep_predicate_1ghz,excepted_endpoints,0
+cep_predicate_1ghz,exceptions,1
+cep_predicate_1ghz,hold_slack_ns,0.010207
+cep_predicate_1ghz,period_ns,1
+cep_predicate_1ghz,power_mw,4.77961
+cep_predicate_1ghz,setup_slack_ns,0.02542
+cep_predicate_1ghz,synth_cells,14404
+cep_predicate_1ghz,timed_endpoints,14816
+cep_predicate_1ghz,wire_length_um,164448
 cep_top,bench_engine_events_per_kcycle,899
 cep_top,bench_events_per_kcycle,1000
 cep_top,bench_hot_engine_events_per_kcycle,875
@@ -87,3 +121,21 @@ cep_top-revb,setup_slack_ns,0.075371
 cep_top-revb,synth_cells,24044
 cep_top-revb,timed_endpoints,30102
 cep_top-revb,wire_length_um,335792
+cep_top_1ghz,bench_engine_events_per_kcycle,899
+cep_top_1ghz,bench_events_per_kcycle,1000
+cep_top_1ghz,bench_hot_engine_events_per_kcycle,875
+cep_top_1ghz,bench_hot_events_per_kcycle,515
+cep_top_1ghz,bench_latency,15
+cep_top_1ghz,cell_area_um2,4457.82
+cep_top_1ghz,core_area_um2,107498
+cep_top_1ghz,die_area_um2,108237
+cep_top_1ghz,excepted_endpoints,492
+cep_top_1ghz,exceptions,5
+cep_top_1ghz,hold_slack_ns,0.009704
+cep_top_1ghz,max_delays_ns,1
+cep_top_1ghz,period_ns,1
+cep_top_1ghz,power_mw,155.384
+cep_top_1ghz,setup_slack_ns,0.021717
+cep_top_1ghz,synth_cells,22867
+cep_top_1ghz,timed_endpoints,30102
+cep_top_1ghz,wire_length_um,321938

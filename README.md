@@ -32,6 +32,22 @@ of commit bf2abe6 (run r28) rebuilt every layout byte for byte as in r27, and
 gave SIGNOFF PASS on all five configurations, with every own check passed;
 `signoff run --release` then passed on each of them (run r28).
 
+The 1 GHz grade of revision B (plan section "1 GHz speed grade", integration
+notes section "1 GHz grade") is a second implementation of revision B's RTL at
+a core clock of 1.0 ns in the released outlines and pins. One `make signoff`
+from a clean checkout of commit f622613 (run r30) gave SIGNOFF PASS on
+`cep_engine_1ghz`, `cep_predicate_1ghz` and `cep_top_1ghz`, and on
+`cep_engine`, `cep_predicate`, `cep_top` and `cep_engine-revb`, whose recorded
+figures equal release 1.0.1's. `signoff run --release` passed on
+`cep_engine_1ghz` and `cep_predicate_1ghz`. **Release 1.1 is not made.** In
+run r30 the out-of-memory killer stopped the sign-off of `cep_top-revb` and the
+release runs of `cep_top` and `cep_top_1ghz`, which had been started beside
+other runs. Still to run from a clean checkout: `cep_top-revb`'s sign-off, the
+hand-off views and own checks of both grades (the grade's IR split and flat
+timing among them; they passed on the working build, run r29), and
+`--release` on the six other configurations. `tb/pending` does not exist, so
+the bench has no open item.
+
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
 cell and is proved equivalent to the patched RTL (run r24), and its top is
@@ -63,31 +79,35 @@ layouts of both runs equal, byte for byte, those of the earlier runs r24
 (revision B's ECO) and r25 (revision A). Revision B's top is revision A's layout with
 revision B's engine, and its predicate column is revision A's. Throughput
 figures, coverage and mutants come from the bench runs of the same
-sign-offs.
+sign-offs. The 1 GHz column comes from run r30, the sign-off of the grade
+from a clean checkout of commit f622613, except where it names run r29 (the
+working build at commit 0fb0fba, whose recorded figures r30 gave again). Its
+limits are the grade's: 1.0 ns, 650 ps of ingress and 450 ps of match output
+outside.
 
-| Target | Limit | Revision A | Revision B |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns |
-| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns |
-| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same |
-| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same |
-| Match output | 530 ps outside | met within the top's slack | the same |
-| Ring ports | 4.0 ns outside | met within the top's slack | the same |
-| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) |
-| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed |
-| Channels between partitions | at most 12 um | 6 um | 6 um |
-| Routing layers | M1-M6 partitions, M1-M7 top | as required | as required |
-| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21%, top 0.58% |
-| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same |
-| Power on the workload | | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW |
-| Latency, accepted event to record | at most 16 cycles | 15 | 15 |
-| Sustained events | 1000 per 1000 cycles | 1000 | 1000 |
-| One hot key | 500 per 1000 cycles | 515 | 515 |
-| One engine alone (every key to engine 0) | 875 per 1000 cycles, the interface guide's figure | 875 | 875 |
-| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) | the same |
-| ECO | at most 300 old instances moved or resized, equivalent to the changed RTL | | 0 moved, 0 resized, 1,360 cells added and 699 removed; proved equivalent |
-| Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) | engine 26,712 placed |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 99.9% lines, 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (top) |
+| Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns | at 1.0 ns: engine +0.042 ns, predicate +0.025 ns, top +0.022 ns; flat hierarchy +0.004 ns (r29) |
+| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns | engine +0.0074 ns, predicate +0.0102 ns, top +0.0097 ns; flat +0.0028 ns (r29) |
+| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level |
+| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same | 650 ps outside: met, the top's worst setup path (`evt_tdata[247]`) has +0.022 ns |
+| Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack |
+| Ring ports | 4.0 ns outside | met within the top's slack | the same | the same |
+| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) | engine 1.2%, predicate 2.1%, top 2.9% (own check, r29) |
+| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed | the released outlines |
+| Channels between partitions | at most 12 um | 6 um | 6 um | not measured |
+| Routing layers | M1-M6 partitions, M1-M7 top | as required | as required | as required |
+| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21%, top 0.58% | engine 0.27%, predicate 0.23%, top 0.67% |
+| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` |
+| Power on the workload | | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW | engine 34.2 mW, predicate 4.78 mW, top 155.4 mW |
+| Latency, accepted event to record | at most 16 cycles | 15 | 15 | 15 |
+| Sustained events | 1000 per 1000 cycles | 1000 | 1000 | 1000 |
+| One hot key | 500 per 1000 cycles | 515 | 515 | 515 |
+| One engine alone (every key to engine 0) | 875 per 1000 cycles, the interface guide's figure | 875 | 875 | 875 |
+| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) | the same | the same |
+| ECO | at most 300 old instances moved or resized, equivalent to the changed RTL | | 0 moved, 0 resized, 1,360 cells added and 699 removed; proved equivalent | not applicable: a new implementation |
+| Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) | engine 26,712 placed | engine 27,774, predicate 19,087, top 26,142 placed |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 99.9% lines, 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (top) | passed in each level's sign-off |
 
 ## Using the repository
 
@@ -101,10 +121,13 @@ level.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement of every level |
-| `make signoff` | every level of both revisions to GDS with its abstract and timing views, the sign-off command and the own checks |
+| `make signoff` | every level of both revisions and of the 1 GHz grade to GDS with its abstract and timing views, the sign-off command and the own checks |
 | `make revb-sources` | revision B's sources: a copy of `rtl/` with `eco/cep_engine_revb.patch` applied, in `build/revb/` |
 | `make cep_engine_revb-eco` | revision B's engine: the ECO stage on revision A's routed engine, in `build/cep_engine_revb/` |
 | `make handoff` | the hand-off views of every level and revision in `build/handoff/` (see `doc/integration.rst`) |
+| `make grade` | the 1 GHz grade's layouts and views in `build/1ghz/` |
+| `make grade-signoff` | the sign-off command on the 1 GHz grade's three levels |
+| `make LEVEL-1ghz-handoff` | one level's hand-off views of the 1 GHz grade, in `build/handoff/LEVEL-1ghz/` (`make handoff` writes them too) |
 | `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
 | `make check-bad-inputs` | each own check once on a bad input, which it must fail |
 | `python3 -m unittest model/test_model.py` | the reference model's self-test |
