@@ -25,8 +25,7 @@ the three levels of the 1 GHz grade among them. The sign-off of
 ``cep_top-revb`` had passed every check up to LVS when the kernel's
 out-of-memory killer stopped it in DRC (a process of 8.9 GB), four minutes
 after four ``--release`` runs had been started beside it. The hand-off views
-and the own checks (``make handoff checks check-flat``), which follow the
-sign-offs, did not run.
+and the own checks, which follow the sign-offs, ran afterwards (below).
 
 The released grade
 ------------------
@@ -87,6 +86,31 @@ limits scale each SRAM macro's power from 3.5 to 4.12 mW. The clock arrival at t
 registers is 416, 310 and 249 ps at the slow, typical and fast corners,
 against 396, 297 and 241 ps in the released top.
 
+Own checks
+----------
+
+The hand-off views and the own checks, which the stopped make had not
+reached, ran at 17:07 in the same checkout (``make handoff checks check-flat
+SCAN_STAGE=9_final THREADS=8 CPUS=0-14``) and passed: four-state reset and
+scan shift through every chain at every level of both grades and revisions,
+cap pins, floorplan and scan targets, the SLVT share and the IR split, and
+flat timing of the hierarchy (revision A, revision B and the grade). The
+grade's own figures:
+
+.. code-block:: text
+
+   ok    cep_engine: 325 SLVT of 27774 cells, 1.2%
+   ok    cep_predicate: 390 SLVT of 19087 cells, 2.0%
+   ok    cep_top: 891 SLVT of 26142 cells, 3.4%
+   ok    cep_engine 0.274% and cep_top 0.673% add to 0.947% (under 3%)
+   ok    gap of 6.02 um between u_predicate and u_engine_0 (at most 12)
+   worst flat func slow setup +0.0041 u_predicate/u_ingress.evt_tready$_DFF_PN0_ evt_tready
+   worst flat func fast hold +0.0028 evt_tdata[102] u_predicate/u_ingress.event_data[102]$_DFF_P_
+   flat-timing: PASS every mode and corner meets setup and hold, flat and alone, in 39 s
+
+The hand-off folders ``cep_engine-1ghz``, ``cep_predicate-1ghz`` and
+``cep_top-1ghz`` hold 11 files each.
+
 Release runs
 ------------
 
@@ -112,8 +136,7 @@ What stays open
 ---------------
 
 Release 1.1 is not made. Still to run from a clean checkout: the sign-off of
-``cep_top-revb``, the hand-off views and own checks of both grades (the IR
-split and flat timing of the grade among them), and ``--release`` on
+``cep_top-revb`` within ``make signoff``, and ``--release`` on
 ``cep_predicate``, ``cep_engine``, ``cep_engine-revb``, ``cep_top``,
 ``cep_top-revb`` and ``cep_top_1ghz``. The lesson for that run: a top's
 sign-off needs about 9 GB and the DRC workers about 0.5 GB each, so on this

@@ -42,9 +42,10 @@ figures equal release 1.0.1's. `signoff run --release` passed on
 `cep_engine_1ghz` and `cep_predicate_1ghz`. **Release 1.1 is not made.** In
 run r30 the out-of-memory killer stopped the sign-off of `cep_top-revb` and the
 release runs of `cep_top` and `cep_top_1ghz`, which had been started beside
-other runs. Still to run from a clean checkout: `cep_top-revb`'s sign-off, the
-hand-off views and own checks of both grades (the grade's IR split and flat
-timing among them; they passed on the working build, run r29), and
+other runs. The hand-off views and every own check of both grades then ran in the same
+checkout and passed (the grade's four-state reset, scan shift, flat timing at
+1.0 ns, SLVT share, IR split, floorplan and scan targets among them). Still to
+run from a clean checkout: `cep_top-revb`'s sign-off within `make signoff`, and
 `--release` on the six other configurations. `tb/pending` does not exist, so
 the bench has no open item.
 
@@ -80,22 +81,21 @@ layouts of both runs equal, byte for byte, those of the earlier runs r24
 revision B's engine, and its predicate column is revision A's. Throughput
 figures, coverage and mutants come from the bench runs of the same
 sign-offs. The 1 GHz column comes from run r30, the sign-off of the grade
-from a clean checkout of commit f622613, except where it names run r29 (the
-working build at commit 0fb0fba, whose recorded figures r30 gave again). Its
+from a clean checkout of commit f622613, and its own checks. Its
 limits are the grade's: 1.0 ns, 650 ps of ingress and 450 ps of match output
 outside.
 
 | Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns | at 1.0 ns: engine +0.042 ns, predicate +0.025 ns, top +0.022 ns; flat hierarchy +0.004 ns (r29) |
-| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns | engine +0.0074 ns, predicate +0.0102 ns, top +0.0097 ns; flat +0.0028 ns (r29) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns | at 1.0 ns: engine +0.042 ns, predicate +0.025 ns, top +0.022 ns; flat hierarchy +0.004 ns |
+| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns | engine +0.0074 ns, predicate +0.0102 ns, top +0.0097 ns; flat +0.0028 ns |
 | Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level |
 | Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same | 650 ps outside: met, the top's worst setup path (`evt_tdata[247]`) has +0.022 ns |
 | Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack |
 | Ring ports | 4.0 ns outside | met within the top's slack | the same | the same |
-| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) | engine 1.2%, predicate 2.1%, top 2.9% (own check, r29) |
+| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) | engine 1.2%, predicate 2.0%, top 3.4% (own check) |
 | Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed | the released outlines |
-| Channels between partitions | at most 12 um | 6 um | 6 um | not measured |
+| Channels between partitions | at most 12 um | 6 um | 6 um | 6 um |
 | Routing layers | M1-M6 partitions, M1-M7 top | as required | as required | as required |
 | Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21%, top 0.58% | engine 0.27%, predicate 0.23%, top 0.67% |
 | Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` |
