@@ -130,15 +130,26 @@ release runs and a release run of ``cep_top-revb``. That second make was
 stopped after 50 minutes. Since a sign-off run empties its folder first, it
 also emptied the reports of ``cep_predicate``, ``cep_engine`` and
 ``cep_predicate_1ghz``, which the tops' ``levels`` and ``power`` checks read;
-their sign-offs were started again alone.
+their sign-offs were started again alone, with ``--record``, and gave
+SIGNOFF PASS with every recorded figure unchanged.
+
+A release run of ``cep_top-revb`` started at 15:31, and a second one of
+``cep_top_1ghz`` at 17:06, which was stopped by hand at 18:05 in DRC because
+it could not end before the session's time ran out. Further release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS cep_predicate: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The release runs of ``cep_engine`` and ``cep_engine-revb`` and the one of
+``cep_top-revb`` were still running when this record was written.
 
 What stays open
 ---------------
 
 Release 1.1 is not made. Still to run from a clean checkout: the sign-off of
-``cep_top-revb`` within ``make signoff``, and ``--release`` on
-``cep_predicate``, ``cep_engine``, ``cep_engine-revb``, ``cep_top``,
-``cep_top-revb`` and ``cep_top_1ghz``. The lesson for that run: a top's
+``cep_top-revb`` within ``make signoff``, and ``--release`` on every
+configuration whose release run above did not pass. The lesson for that run: a top's
 sign-off needs about 9 GB and the DRC workers about 0.5 GB each, so on this
 48 GB machine no more than two tops may run at once, with nothing else beside
 them.
