@@ -140,9 +140,19 @@ it could not end before the session's time ran out. Further release runs:
 .. code-block:: text
 
    SIGNOFF PASS cep_predicate: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cep_engine-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail cep_predicate: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       19 of 20 items passed, 0 s
+           fail power_mw: 128.96, recorded as 132.99 (within 2.66)
+   SIGNOFF FAIL cep_top-revb (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
 
-The release runs of ``cep_engine`` and ``cep_engine-revb`` and the one of
-``cep_top-revb`` were still running when this record was written.
+``cep_top-revb``'s release run fails on the emptied report of
+``cep_predicate``: its power misses exactly the column's 4.03 mW (132.99 -
+4.03 = 128.96), and ``levels`` found no run of the column's own. Every layout
+check of that run passed, DRC included (220 windows). It must run again once
+the column's report stands. The release run of ``cep_engine`` was still
+running when the session's time ran out and has no verdict.
 
 What stays open
 ---------------

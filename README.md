@@ -39,10 +39,14 @@ from a clean checkout of commit f622613 (run r30) gave SIGNOFF PASS on
 `cep_engine_1ghz`, `cep_predicate_1ghz` and `cep_top_1ghz`, and on
 `cep_engine`, `cep_predicate`, `cep_top` and `cep_engine-revb`, whose recorded
 figures equal release 1.0.1's. `signoff run --release` passed on
-`cep_engine_1ghz` and `cep_predicate_1ghz`. **Release 1.1 is not made.** In
+`cep_engine_1ghz`, `cep_predicate_1ghz`, `cep_predicate` and
+`cep_engine-revb`; on `cep_top-revb` it failed `levels` and `record` only
+because the column's sign-off report had been emptied by a repeated run
+during it. **Release 1.1 is not made.** In
 run r30 the out-of-memory killer stopped the sign-off of `cep_top-revb` and the
 release runs of `cep_top` and `cep_top_1ghz`, which had been started beside
-other runs. The hand-off views and every own check of both grades then ran in the same
+other runs, and the release runs of `cep_engine`, `cep_top` and
+`cep_top_1ghz` have no verdict. The hand-off views and every own check of both grades then ran in the same
 checkout and passed (the grade's four-state reset, scan shift, flat timing at
 1.0 ns, SLVT share, IR split, floorplan and scan targets among them). Still to
 run from a clean checkout: `cep_top-revb`'s sign-off within `make signoff`, and
