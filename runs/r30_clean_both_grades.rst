@@ -163,3 +163,7 @@ configuration whose release run above did not pass. The lesson for that run: a t
 sign-off needs about 9 GB and the DRC workers about 0.5 GB each, so on this
 48 GB machine no more than two tops may run at once, with nothing else beside
 them.
+
+CI (``.ci/run``, with an empty home folder) passed on a fresh clone of commit
+d4a063b while the release runs went on: ``ci: 5 passed, 0 failed``. The
+commits after it change only this record and the README.
