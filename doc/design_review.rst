@@ -225,8 +225,9 @@ changed, and the test or run that covers it. Bench runs are named by their
        condition under which the grade drops into the 850 MHz grade's place,
        in the grade's pin table, with what the chip must shorten. The run
        record keeps the ingress path's own slack at the top.
-     - sign-off of ``cep_top_1ghz`` at 1.0 ns (runs r29 and r30, +21.7 ps on
-       the ingress path), and flat timing at 1.0 ns, run r29
+     - sign-off of ``cep_top_1ghz`` at 1.0 ns (runs r29, r30 and r31,
+       +21.7 ps on the ingress path), and flat timing at 1.0 ns, runs r29,
+       r30 and r31
    * - G2
      - The released engine's worst path runs from ``rst_n`` (588 ps outside)
        through the reset's buffer tree to ``u_record_sender.rec_count[2]`` and
@@ -239,9 +240,9 @@ changed, and the test or run that covers it. Bench runs are named by their
        the grade's constraints and sign-off configurations, and the top's
        reset flop for each partition is held in that partition's strip region
        at its port mouth during global placement.
-     - sign-off of ``cep_engine_1ghz`` and ``cep_predicate_1ghz`` (runs r29
-       and r30), and flat timing at 1.0 ns (the top's side of each reset
-       path), run r29
+     - sign-off of ``cep_engine_1ghz`` and ``cep_predicate_1ghz`` (runs r29,
+       r30 and r31), and flat timing at 1.0 ns (the top's side of each reset
+       path), runs r29, r30 and r31
    * - G3
      - The predicate's constraints scale the top's wires with the period: the
        ingress budget is the period times 785/1176 and ``evt_rst_n`` keeps a
@@ -253,4 +254,4 @@ changed, and the test or run that covers it. Bench runs are named by their
      - The grade gives wire allowances in picoseconds and shares of logic time
        as shares: the event ports keep 65% and 20 ps, ``evt_rst_n`` the top's
        40% and 230 ps.
-     - flat timing of the hierarchy at 1.0 ns, run r29
+     - flat timing of the hierarchy at 1.0 ns, runs r29, r30 and r31

@@ -333,7 +333,8 @@ die with no register slot on the route, and the 850 MHz grade gave that route
 by 115 ps (a register slot nearer the block, or a faster route on higher
 layers), and give the match output's host side 80 ps less. The block keeps
 only a little in hand on the ingress side: its worst ingress path meets the
-650 ps budget with +21.7 ps of setup slack at the slow corner (run r30).
+650 ps budget with +21.7 ps of setup slack at the slow corner (runs r30 and
+r31).
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +350,7 @@ only a little in hand on the ingress side: its worst ingress path meets the
      - 416, 310 and 249 ps (run r30)
    * - Power on the sustained workload, typical corner
      - 133.0 mW (run r28)
-     - 155.4 mW (run r30)
+     - 155.4 mW (runs r30 and r31)
    * - SRAM macro power taken for IR drop
      - 3.5 mW
      - 4.12 mW

@@ -35,23 +35,20 @@ gave SIGNOFF PASS on all five configurations, with every own check passed;
 The 1 GHz grade of revision B (plan section "1 GHz speed grade", integration
 notes section "1 GHz grade") is a second implementation of revision B's RTL at
 a core clock of 1.0 ns in the released outlines and pins. One `make signoff`
-from a clean checkout of commit f622613 (run r30) gave SIGNOFF PASS on
-`cep_engine_1ghz`, `cep_predicate_1ghz` and `cep_top_1ghz`, and on
-`cep_engine`, `cep_predicate`, `cep_top` and `cep_engine-revb`, whose recorded
-figures equal release 1.0.1's. `signoff run --release` passed on
-`cep_engine_1ghz`, `cep_predicate_1ghz`, `cep_predicate` and
-`cep_engine-revb`; on `cep_top-revb` it failed `levels` and `record` only
-because the column's sign-off report had been emptied by a repeated run
-during it. **Release 1.1 is not made.** In
-run r30 the out-of-memory killer stopped the sign-off of `cep_top-revb` and the
-release runs of `cep_top` and `cep_top_1ghz`, which had been started beside
-other runs, and the release runs of `cep_engine`, `cep_top` and
-`cep_top_1ghz` have no verdict. The hand-off views and every own check of both grades then ran in the same
-checkout and passed (the grade's four-state reset, scan shift, flat timing at
-1.0 ns, SLVT share, IR split, floorplan and scan targets among them). Still to
-run from a clean checkout: `cep_top-revb`'s sign-off within `make signoff`, and
-`--release` on the six other configurations. `tb/pending` does not exist, so
-the bench has no open item.
+from a clean checkout of commit b419a34 (run r31) built both grades from the
+RTL and gave SIGNOFF PASS on all eight configurations: `cep_engine`,
+`cep_predicate`, `cep_top`, `cep_engine-revb` and `cep_top-revb` of the
+850 MHz grade, and `cep_engine_1ghz`, `cep_predicate_1ghz` and
+`cep_top_1ghz`; the hand-off views of both grades were written and every own
+check passed (four-state reset, scan shift, flat timing of the hierarchy at
+1.176 and 1.0 ns, cap pins, SLVT share, IR split, floorplan and scan targets).
+Its figures in `runs/signoff.csv` equal release 1.0.1's and run r30's, and
+the released layouts came out byte for byte as a clean build of release
+1.0.1's commit gave them. `signoff run --release` then passed on `cep_engine`,
+`cep_predicate`, `cep_top`, `cep_engine-revb`, `cep_engine_1ghz` and
+`cep_predicate_1ghz`; the release runs of `cep_top_1ghz` and `cep_top-revb`
+were still running when this was written. **Release 1.1 is not made** until
+they pass. `tb/pending` does not exist, so the bench has no open item.
 
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
@@ -84,8 +81,9 @@ layouts of both runs equal, byte for byte, those of the earlier runs r24
 (revision B's ECO) and r25 (revision A). Revision B's top is revision A's layout with
 revision B's engine, and its predicate column is revision A's. Throughput
 figures, coverage and mutants come from the bench runs of the same
-sign-offs. The 1 GHz column comes from run r30, the sign-off of the grade
-from a clean checkout of commit f622613, and its own checks. Its
+sign-offs. The 1 GHz column comes from run r31, the sign-off of both grades
+from a clean checkout of commit b419a34, and its own checks (run r30, from
+commit f622613, gave the same figures). Its
 limits are the grade's: 1.0 ns, 650 ps of ingress and 450 ps of match output
 outside.
 
