@@ -129,7 +129,14 @@ clean run, which no later run touched.
    PASS  levels       2 of 2 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cep_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       3 of 3 items passed, 163 s
+   PASS  drc          3 of 3 items passed, 5920 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cep_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
 
-The partitions' release runs took 28 to 45 minutes, ``cep_top``'s 98. The
-release runs of ``cep_top_1ghz`` and ``cep_top-revb`` were still running
-when this part of the record was written.
+The partitions' release runs took 28 to 45 minutes, ``cep_top``'s and
+``cep_top_1ghz``'s 98 each, most of it in DRC on four cores. The release run
+of ``cep_top-revb`` was still running when this part of the record was
+written.

@@ -800,7 +800,7 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 19,087
    * - `r31 <r31_release_1_1.rst>`_
      - ``cep_top_1ghz``
-     - release 1.1, clean checkout: PASS; --release running
+     - release 1.1, clean checkout and --release: PASS
      - +0.022
      - 0
      - +0.010
