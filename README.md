@@ -72,6 +72,20 @@ with the nets that the ECO reroutes excepted by name. Hold margins are thin
 commit c1d9b63 and r28 at commit bf2abe6). Every figure on an SRAM path rests on the macro's typical-only timing
 view and is an estimate.
 
+The 1 GHz grade passes with little in hand (run r31 at commit b419a34): flat
+timing of the hierarchy at 1.0 ns keeps +4.1 ps of setup (the predicate
+column's `evt_tready` to its port) and +2.8 ps of hold (`evt_tdata[102]` into
+the column), and the top's worst ingress path +21.7 ps. The predicate column is
+clocked early at the slow corner and late at the fast corner against the top's
+registers; one clock buffer ahead of its clock pin and 24 ps of hold kept in
+hand on its event and scan inputs offset that. The grade's power on the
+workload is 155.4 mW, 22.4 mW over the released grade's. It drops into the
+850 MHz grade's place only if the chip meets the shorter outside budgets of
+650 ps for ingress and 450 ps for the match output (integration notes,
+section "1 GHz grade"). The predicate column of the grade ends its global
+route 2,518 tracks over the router's reduced capacity, on edges with free
+tracks, and routes with no marker.
+
 ## Targets and measured results
 
 Both columns come from run r27, the sign-off of every level of both
