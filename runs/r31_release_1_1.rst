@@ -135,8 +135,35 @@ clean run, which no later run touched.
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cep_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  frozen       16 of 16 items passed, 162 s
+   PASS  drc          3 of 3 items passed, 2969 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cep_top-revb: 31 passed; not applicable: antenna, rebuilt, faults
 
 The partitions' release runs took 28 to 45 minutes, ``cep_top``'s and
-``cep_top_1ghz``'s 98 each, most of it in DRC on four cores. The release run
-of ``cep_top-revb`` was still running when this part of the record was
-written.
+``cep_top_1ghz``'s 98 each, most of it in DRC on four cores, and
+``cep_top-revb``'s 49 on eight (to 00:03). Each run compared its figures with
+``runs/signoff.csv`` (``record``) and found nothing open. Every configuration
+of both grades is signed off and passes the release bars: this is release
+1.1.
+
+CI (``.ci/run``, with an empty home folder) passed on a fresh clone of commit
+8fbb996, the first record of this run, while the release runs went on:
+``ci: 5 passed, 0 failed`` in 18 minutes. The later commits change only this
+record, the run table and the README.
+
+What was not run, and what stays open
+-------------------------------------
+
+The sign-off command's ``antenna`` and ``rebuilt`` checks had nothing to judge
+at any level (the kit has no antenna rules, and no view is committed), and no
+project fault is listed. ``tb/pending`` does not exist: the bench is the
+locked one with no open item. The only row in ``signoff/pending`` is the
+project's own row on the released top's global-route overflow (13 tracks
+after repair, run r25), whose key names no sign-off check. The layout
+pictures of the grade (``runs/cep_top_1ghz.png``, ``runs/cep_engine_1ghz.png``)
+come from run r30's build; r31's grade layouts were not compared with r30's,
+whose build was lost with its machine, but every recorded figure, wire length
+and cell area among them, is the same. The grade's thin margins are listed in
+the README.

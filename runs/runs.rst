@@ -770,7 +770,7 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 26,712
    * - `r31 <r31_release_1_1.rst>`_
      - ``cep_top``, revision B
-     - release 1.1, clean checkout: PASS; --release running
+     - release 1.1, clean checkout and --release: PASS
      - +0.075
      - 0
      - +0.004

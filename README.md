@@ -44,11 +44,10 @@ check passed (four-state reset, scan shift, flat timing of the hierarchy at
 1.176 and 1.0 ns, cap pins, SLVT share, IR split, floorplan and scan targets).
 Its figures in `runs/signoff.csv` equal release 1.0.1's and run r30's, and
 the released layouts came out byte for byte as a clean build of release
-1.0.1's commit gave them. `signoff run --release` then passed on `cep_engine`,
-`cep_predicate`, `cep_top`, `cep_engine-revb`, `cep_engine_1ghz`,
-`cep_predicate_1ghz` and `cep_top_1ghz`; the release run of `cep_top-revb`
-was still running when this was written. **Release 1.1 is not made** until
-they pass. `tb/pending` does not exist, so the bench has no open item.
+1.0.1's commit gave them. `signoff run --release` then passed on all eight
+configurations (run r31). Release 1.1 holds both grades: the 850 MHz grade
+of release 1.0.1, unchanged, and the 1 GHz grade of revision B. `tb/pending`
+does not exist, so the bench has no open item.
 
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
