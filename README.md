@@ -46,8 +46,9 @@ Its figures in `runs/signoff.csv` equal release 1.0.1's and run r30's, and
 the released layouts came out byte for byte as a clean build of release
 1.0.1's commit gave them. `signoff run --release` then passed on all eight
 configurations (run r31). Release 1.1 holds both grades: the 850 MHz grade
-of release 1.0.1, unchanged, and the 1 GHz grade of revision B. `tb/pending`
-does not exist, so the bench has no open item.
+of release 1.0.1, unchanged, and the 1 GHz grade of revision B. Release 1.1
+is commit 7f361e4, which records it. `tb/pending` does not exist, so the bench
+has no open item.
 
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
