@@ -140,6 +140,16 @@ floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 all: gds views
 
+# pictures of the routed layouts for the run records (runs/NAME.png from the build's GDS)
+PICTURES := cep_engine:cep_engine cep_predicate:cep_predicate cep_top:cep_top cep_engine_revb:cep_engine_revb \
+  cep_engine_1ghz:1ghz/cep_engine cep_top_1ghz:1ghz/cep_top
+PICTURE_HEIGHT_cep_predicate := 1260
+.PHONY: pictures
+pictures:
+	@$(foreach entry,$(PICTURES),$(PIN) klayout -zz -r scripts/layout_picture.py \
+	  -rd gds=$(BUILD)/$(word 2,$(subst :, ,$(entry)))/9_final.gds -rd out=runs/$(word 1,$(subst :, ,$(entry))).png \
+	  -rd height=$(or $(PICTURE_HEIGHT_$(word 1,$(subst :, ,$(entry)))),600) &&) true
+
 # floorplan and scan targets of a placed level
 check-%: $(BUILD)/%/5_place.odb
 	python3 scripts/check_floorplan.py $* $(BUILD)/$*/5_place.def
