@@ -162,9 +162,10 @@ at any level (the kit has no antenna rules, and no view is committed), and no
 project fault is listed. ``tb/pending`` does not exist: the bench is the
 locked one with no open item. The only row in ``signoff/pending`` is the
 project's own row on the released top's global-route overflow (13 tracks
-after repair, run r25), whose key names no sign-off check. The layout
-pictures of the grade (``runs/cep_top_1ghz.png``, ``runs/cep_engine_1ghz.png``)
-come from run r30's build; r31's grade layouts were not compared with r30's,
-whose build was lost with its machine, but every recorded figure, wire length
-and cell area among them, is the same. The grade's thin margins are listed in
+after repair, run r25), whose key names no sign-off check. r31's grade
+layouts were not compared byte for byte with r30's, whose build was lost with
+its machine, but every recorded figure, wire length and cell area among them,
+is the same. The six layout pictures in ``runs/`` were drawn again from this
+run's build with ``make pictures`` (commit b352f4a), which shows M1 to M9 and
+their vias. The grade's thin margins are listed in
 the README.

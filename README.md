@@ -10,6 +10,9 @@ engine partition `cep_engine`, each with four `fakeram_256x128` macros.
 
 ![The routed top: predicate column at the west edge, four engines in a row above the top's strip](runs/cep_top.png)
 
+The pictures in `runs/` show M1 to M9 and their vias of the clean build of
+run r31 (commit b419a34), drawn by `make pictures`.
+
 ## Status
 
 Release 1.0 holds both revisions of every level, revision A (base) and
@@ -144,6 +147,7 @@ level.
 | `make grade` | the 1 GHz grade's layouts and views in `build/1ghz/` |
 | `make grade-signoff` | the sign-off command on the 1 GHz grade's three levels |
 | `make LEVEL-1ghz-handoff` | one level's hand-off views of the 1 GHz grade, in `build/handoff/LEVEL-1ghz/` (`make handoff` writes them too) |
+| `make pictures` | the layout pictures in `runs/` from the build's GDS files |
 | `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
 | `make check-bad-inputs` | each own check once on a bad input, which it must fail |
 | `python3 -m unittest model/test_model.py` | the reference model's self-test |
