@@ -151,8 +151,10 @@ of both grades is signed off and passes the release bars: this is release
 CI (``.ci/run``, with an empty home folder) passed on a fresh clone of commit
 8fbb996, the first record of this run, while the release runs went on:
 ``ci: 5 passed, 0 failed`` in 18 minutes, and again on a fresh clone of
-commit 25195aa, the release's last README change, in 15 minutes. The commits
-between them change only this record, the run table and the README.
+commit 25195aa, the release's last README change, in 15 minutes, and on a
+fresh clone of commit ec7fa0e, after the picture target was added, in 15
+minutes. The commits between them change only this record, the run table, the
+README, the layout pictures and their make target.
 
 What was not run, and what stays open
 -------------------------------------
