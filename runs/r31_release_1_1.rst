@@ -164,7 +164,13 @@ at any level (the kit has no antenna rules, and no view is committed), and no
 project fault is listed. ``tb/pending`` does not exist: the bench is the
 locked one with no open item. The only row in ``signoff/pending`` is the
 project's own row on the released top's global-route overflow (13 tracks
-after repair, run r25), whose key names no sign-off check. r31's grade
+after repair, run r25), whose key names no sign-off check. After the release
+runs a second project row of the same kind was added for the 1 GHz grade: its
+top ends global routing 9 tracks over the router's reduced capacity on 9 edges
+after repair (54 before), with no edge short of tracks, and its predicate
+column 2,518, and both route with no marker (``8_route.log``: 0 violations).
+That row names no sign-off check either; the release runs ran before it
+existed and were not repeated. r31's grade
 layouts were not compared byte for byte with r30's, whose build was lost with
 its machine, but every recorded figure, wire length and cell area among them,
 is the same. The six layout pictures in ``runs/`` were drawn again from this

@@ -65,6 +65,10 @@ Open, listed in `signoff/pending`:
   after repair, on edges that all have free tracks, and detailed routing
   closes with no marker (run r25 at commit 9aa8331; runs r27 and r28 rebuilt
   the same layout byte for byte).
+- The 1 GHz grade's top ends its global route 9 tracks over the router's
+  reduced capacity after repair, on 9 edges with no edge short of tracks, and
+  its predicate column 2,518; both route with no marker (runs r30 and r31 at
+  commits f622613 and b419a34).
 
 The predicate column's global route also ends 4,651 tracks over the router's
 reduced capacity, on edges with free tracks, and routes clean (run r25 at
@@ -87,7 +91,7 @@ workload is 155.4 mW, 22.4 mW over the released grade's. It drops into the
 650 ps for ingress and 450 ps for the match output (integration notes,
 section "1 GHz grade"). The predicate column of the grade ends its global
 route 2,518 tracks over the router's reduced capacity, on edges with free
-tracks, and routes with no marker.
+tracks, and routes with no marker (listed above).
 
 ## Targets and measured results
 
