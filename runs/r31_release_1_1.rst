@@ -152,9 +152,10 @@ CI (``.ci/run``, with an empty home folder) passed on a fresh clone of commit
 8fbb996, the first record of this run, while the release runs went on:
 ``ci: 5 passed, 0 failed`` in 18 minutes, and again on a fresh clone of
 commit 25195aa, the release's last README change, in 15 minutes, and on a
-fresh clone of commit ec7fa0e, after the picture target was added, in 15
-minutes. The commits between them change only this record, the run table, the
-README, the layout pictures and their make target.
+fresh clone of commit ec7fa0e, after the picture target was added, and of
+commit eab13df, after the grade's overflow row was added to
+``signoff/pending``, in 15 minutes each. The commits between them change only this record, the run table, the
+README, the layout pictures and their make target, and the pending list.
 
 What was not run, and what stays open
 -------------------------------------
