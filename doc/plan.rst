@@ -516,6 +516,155 @@ The grade's repairs therefore pad hold to 10 ps on global routes and to 8 ps
 on extracted wires at every level, and the predicate column's hold ECO to
 15 ps, as released.
 
+Spare-cell base
+---------------
+
+The spare-cell base is the 1 GHz grade laid out once more with spare cells at
+every level, so that a late fix can be made in metal alone. It is revision B's
+RTL with the grade's constraints, limits, outlines and pins, and it drops into
+the grade's place on the chip. Its configurations are
+``cep_engine_1ghz-spare``, ``cep_predicate_1ghz-spare`` and
+``cep_top_1ghz-spare``, and it builds in ``build/1ghz_spare/LEVEL`` with the
+settings of ``flow/LEVEL_1ghz_spare.tcl`` (``make spare``, ``make
+spare-signoff``). The 850 MHz grade and release 1.1's 1 GHz grade are not
+changed by it. A fix on the base is metal-only against the base alone, because
+every base layer of the base differs from release 1.1's 1 GHz layouts.
+
+Cell mix. Every cluster holds the cells that small fixes use most, and the kit
+has no multiplexer cell, so an AO22 with an inverter on its select stands for
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a cluster
+     - In the engine's group
+   * - two-input NAND
+     - ``NAND2x1``
+     - 1
+     - 24
+   * - two-input NOR
+     - ``NOR2x1``
+     - 1
+     - 28
+   * - inverter
+     - ``INVx1``
+     - 3, one of them the AO22's select
+     - 36
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 8
+   * - AOI22, OAI21
+     - ``AOI22x1``, ``OAI21x1``
+     - 1 each
+     - 8 and 4
+   * - AO22
+     - ``AO22x1``
+     - 1
+     - 10
+   * - exclusive OR
+     - ``XOR2x1``
+     - 1
+     - 8
+   * - flip-flop with its Q inverter
+     - ``SDFHx1`` and ``INVx1``
+     - 1
+     - 8
+   * - tie cell, one a row of spares
+     - ``TIELOx1``
+     - 2
+     - 7
+
+All spares are RVT, like most of the logic. Their inputs are tied low through
+the tie cells of their own cluster, their outputs are open, and the gates and
+their tie nets are kept from optimization. A spare flip-flop is the kit's scan
+flop, which has only a QN output, so each one has an inverter that gives Q. It
+is clocked from the level's ``clk`` port before the tree is built, so the tree
+builder balances it with the other sinks, and it is spliced into the nearest
+link of a scan chain on ``clk``. Its data input is tied low. A fix that uses
+it therefore leaves the clock tree and the order of the chains alone.
+
+Counts and places. Spares are placed after global placement, before the port
+buffers and repairs, and the legalizer moves them into the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Where
+   * - ``cep_engine``
+     - 26 and one group
+     - 513, 1.8% of the cells
+     - A grid of five columns by eight rows over the core, less the points
+       over the macro columns, puts clusters about 19 um apart in the channel
+       and along the strip under the macros. The group stands at the centre
+       of the registers that revision C touches: the access registers, the
+       read answer and the counters' increments.
+   * - ``cep_predicate``
+     - 16
+     - 224, 1.2%
+     - Two columns by eight rows, about 30 um apart along the column.
+   * - ``cep_top``
+     - 20
+     - 280, 1.1%
+     - Twelve in the west column of rows beside the event pins' buffers and
+       the dispatch, and eight at the strip's east end between the last
+       engine's port mouth and the match pins. The strip under the engines
+       carries every horizontal wire of the top and ends global routing over
+       capacity, so it is kept clear.
+
+Revision C mapped onto the spare types comes to 50 gates, 4 flip-flops with
+their Q inverters, and at most five inverters where the base ends a register's
+data on a gate other than an inverter (``flow/cep_engine_revc.tcl``): 12
+NAND2, 13 NOR2, 11 inverters, 4 buffers, 4 AO22, 3 AOI22 and 3 XOR2. The full
+decode of 0x34 takes 9 gates, the read and error terms 14, the 4-bit compare
+13 and the load or hold with the clear 10. The drop count's flip-flops also
+feed the event counter's adder, so each drives one buffer beside it, which
+takes the long wire to the group. The engine's group holds twice that, so a
+second fix of the same size finds its cells beside the registers too.
+
+Checks. ``make check-spares`` counts the spares of each level by type, holds
+each cluster to the whole mix and each level to 1% to 2% of its cells, checks
+that the inputs are tied, the outputs open and the flip-flops clocked and
+chained, that the engine's group holds twice the mapped patch within 10 um of
+the centre of the registers it serves, and that no spare stands in the top's
+strip under the engines. The floorplan and scan check and the scan shift
+simulation run on the base as on the grade, with the spare flip-flops in the
+chains.
+
+Revision C
+----------
+
+Revision C adds the read-only register ``DROP_PEAK`` (offset 0x34) to each
+engine of the spare-cell base, as a metal-only ECO. The RTL and bench change
+is ``eco/cep_engine_revc.patch`` on revision B's sources, which make applies to
+a copy in ``build/revc``. The layout change is a scripted stage on the routed
+base engine (``make cep_engine_1ghz_revc-eco``):
+
+1. ``flow/spare_eco.tcl`` connects spare cells to the base's registers as
+   ``flow/cep_engine_revc.tcl`` lists them. A gate that drives a register's
+   data takes the free spare nearest that register, every other gate the one
+   nearest the group's centre. The four register bits take spare flip-flops
+   of the group, which are already on the tree and in the chains.
+2. ``flow/spare_route.tcl`` reads the patched layout, holds every other net as
+   special wiring of the same shapes, and routes the changed nets alone on M2
+   to M6.
+3. ``flow/splice_routes.py`` puts the routed nets back into the patched
+   layout, and ``flow/spare_final.tcl`` reads it, extracts it and reports it.
+
+No cell is added, removed, moved or resized, fill included, and the clock
+tree, the chains' order and the supply grid stay as they are. The sign-off
+configuration ``cep_engine_1ghz-revc`` holds this with ``[frozen]``
+``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and
+``layers`` against the base, and the nets that the ECO reroutes are excepted
+from ``layers`` by name. ``cep_top_1ghz-revc`` is the base's routed top with
+revision C's engine inside, its own layout unchanged.
+
 RTL freeze
 ----------
 

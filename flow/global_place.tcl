@@ -30,4 +30,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# spare cells where the level plans them
+if {[llength [info procs place_spares]] > 0} {
+  place_spares
+}
+
 save_stage 4_gplace

@@ -1,0 +1,3 @@
+# Predicate partition constraints, 1 GHz spare-cell base
+# The base keeps the grade's constraints.
+source sdc/cep_predicate_1ghz.sdc
