@@ -64,9 +64,11 @@ proc adjust_clock_tree {} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set before [get_property [get_pins u_predicate/clk] arrival_max_rise]
+  # name each buffer apart, the first as the released layout names it
   for {set count 0} {$count < $predicate_clock_buffers} {incr count} {
+    set name [expr {$count == 0 ? "predicate_clock_delay" : "predicate_clock_delay_$count"}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins u_predicate/clk] -location [list [expr {$x + 2.0}] $y] \
-      -buffer_name predicate_clock_delay -net_name predicate_clock_delay
+      -buffer_name $name -net_name $name
   }
   estimate_parasitics -placement
   set after [get_property [get_pins u_predicate/clk] arrival_max_rise]
