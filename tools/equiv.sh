@@ -8,7 +8,9 @@ work=$(realpath -m "$2")
 netlist=$(realpath "$3")
 shift 3
 sources=$(realpath "$@")
+# hints from the synthesis run that the netlist's cells come from, beside the netlist unless EQUIV_STAGES names it
 synthesis=$(dirname "$netlist")
+stages=$(realpath "${EQUIV_STAGES:-$synthesis/stages}")
 libs=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${THREADS:-8}
 rm -rf "$work"
@@ -39,7 +41,7 @@ gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out --findings "
 echo "equivalence: copying $netlist without scan_out"
 sed -E -e '/^ *assign scan_out\[/d' -e 's/^( *)output (\[[0-9]+:0\]) scan_out;/\1wire \2 scan_out;/' -e 's/^( *scan_in),$/\1);/' \
   -e '/^ *scan_out\);$/d' "$netlist" > "$work/in/net.v"
-cp -r "$synthesis/stages" "$work/in/st"
+cp -r "$stages" "$work/in/st"
 
 # job
 {
@@ -54,6 +56,11 @@ cp -r "$synthesis/stages" "$work/in/st"
   echo "coarse_cells: true"
   echo "clock: ['clk']"
   echo "constants: {scan_en: 0}"
+  # A register with only a synchronous clear, such as one built on a spare flop, matches its RTL only from a reset.
+  if [ -n "${EQUIV_RESET:-}" ]; then
+    echo "reset: {$EQUIV_RESET}"
+    echo "reset_cycles: 2"
+  fi
   echo "hints: ['in/st']"
   echo "threads: $threads"
   echo "budget_wall_s: 1800"
