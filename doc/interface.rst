@@ -7,9 +7,11 @@ AXI4-Stream master. Software sets it up over the card's register ring. This
 guide gives what you see at the ports and in the registers of ``cep_top`` and
 of its two partitions, ``cep_predicate`` and ``cep_engine``.
 
-The block is delivered in two revisions. Revision B adds a repeat cap to each
-engine, held in bits 31:24 of its ``CONTROL`` register, and is revision A in
-every other respect. Text that names no revision holds for both.
+The block is delivered in three revisions. Revision B adds a repeat cap to
+each engine, held in bits 31:24 of its ``CONTROL`` register, and is revision A
+in every other respect. Revision C adds the read-only ``DROP_PEAK`` register to
+each engine and is revision B in every other respect. Text that names no
+revision holds for all three.
 
 Clocks and resets
 -----------------
@@ -43,21 +45,23 @@ A core reset (``rst_n`` low) drops every event and record in flight, empties
 every queue and the write buffers, clears the tables, predicate units and
 counters to zero, and marks every stored stack empty. In revision B it also
 clears every repeat cap, so that after a core reset every register bit of
-revision B reads as zero and no run is capped. ``evt_tready`` and
-``match_tvalid`` fall as soon as ``rst_n`` falls. ``evt_tready`` rises again
-no earlier than four ``clk`` cycles after ``rst_n`` rises. The ring stop keeps
-working through a core reset, and answers every access that arrives during it
-with status 1 (core in reset) without changing any register.
+revision B reads as zero and no run is capped. In revision C it also clears
+``DROP_PEAK``. ``evt_tready`` and ``match_tvalid`` fall as soon as ``rst_n``
+falls. ``evt_tready`` rises again no earlier than four ``clk`` cycles after
+``rst_n`` rises. The ring stop keeps working through a core reset, and answers
+every access that arrives during it with status 1 (core in reset) without
+changing any register.
 
 A ring reset (``ring_rst_n`` low) returns the ring stop to idle and drops the
 access that it holds, without an answer. ``ring_out_valid`` falls as soon as
 ``ring_rst_n`` falls, also when an answer is already on the port, and no answer
 leaves until the first access after the reset is answered. The dropped access
 may or may not have taken effect in the core. The core and its traffic are not
-affected. After the ring reset, the stop waits until the core has finished with
-the dropped access before it starts the next one. A word that arrives in the
-first cycle after ``ring_rst_n`` rises, while the stop is still in its
-synchronized reset, is held and carried out once the stop leaves reset.
+affected, and no counter or ``DROP_PEAK`` is cleared. After the ring reset, the
+stop waits until the core has finished with the dropped access before it
+starts the next one. A word that arrives in the first cycle after
+``ring_rst_n`` rises, while the stop is still in its synchronized reset, is
+held and carried out once the stop leaves reset.
 
 Event ingress
 -------------
@@ -234,7 +238,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. Bits that a table does not
-list read as zero and ignore writes. Addresses that no table lists answer with
+list read as zero and ignore writes. A write to an RO register is answered with
+status 0 and changes nothing. Addresses that no table lists answer with
 status 2. Every register resets to zero unless its table says otherwise.
 
 .. list-table:: Address map
@@ -340,6 +345,13 @@ test is enabled and every enabled test passes. With no test enabled it is 0.
      - ``DROPPED``
      - RO
      - Runs dropped because more than ``RUN_SLOTS`` survived, wrapping
+   * - 0x34
+     - ``DROP_PEAK``
+     - RO
+     - Revision C: bits 3:0, the most runs that one event dropped (rule 8)
+       since the last core reset. It never falls between core resets and is
+       at most 9 with six run slots. In revisions A and B the offset has no
+       register and answers with status 2.
 
 Matching
 --------
@@ -388,7 +400,8 @@ then reads the stack of the event's slot.
 8. Storage. A survivor is stored only if its state has an outgoing
    transition (``T[j]`` not zero). The survivors are stored in descending
    state order. If more than ``RUN_SLOTS`` survive, the ones in the lowest
-   states are dropped and counted in ``DROPPED``.
+   states are dropped and counted in ``DROPPED``. In revision C, ``DROP_PEAK``
+   takes the number that the event dropped when it is larger.
 
 The stack is written back with key ``k`` after every event, also when it is
 empty.
@@ -443,6 +456,10 @@ Conflicts and ordering
        values. A write to 0x621 reaches each engine at its own boundary.
    * - Records of several engines
      - Merged round-robin. The order between engines is free.
+   * - A read of a counter or of ``DROP_PEAK`` while events run
+     - The value is taken in one cycle between the request and the answer.
+       An event that is in the engine while the read lands may or may not be
+       included.
    * - More survivors than run slots
      - The lowest states are dropped and counted (rule 8).
    * - A ring access during a core reset

@@ -110,10 +110,12 @@ class Candidate:
 
 
 class Engine:
-    def __init__(self, number, repeat_cap=False):
-        # repeat_cap=True gives revision B, whose CONTROL bits 31:24 hold the cap
+    def __init__(self, number, repeat_cap=False, drop_peak=False):
+        # repeat_cap=True gives revision B, whose CONTROL bits 31:24 hold the cap, and drop_peak=True adds
+        # revision C's DROP_PEAK at 0x34
         self.number = number
         self.repeat_cap = repeat_cap
+        self.drop_peak = drop_peak
         self.reset()
 
     def reset(self):
@@ -125,6 +127,7 @@ class Engine:
         self.matches = 0
         self.evictions = 0
         self.dropped = 0
+        self.peak = 0
         self.stacks = [Stack() for _ in range(SLOTS)]
 
     @property
@@ -145,6 +148,8 @@ class Engine:
             return self.transitions[offset - 0x10]
         counters = {0x20: self.accept, 0x21: self.control, 0x30: self.events,
                     0x31: self.matches, 0x32: self.evictions, 0x33: self.dropped}
+        if self.drop_peak:
+            counters[0x34] = self.peak
         return counters.get(offset)
 
     def write(self, offset, data):
@@ -158,6 +163,8 @@ class Engine:
         elif offset == 0x21:
             self.control = data & (0xFF007FFF if self.repeat_cap else 0x7FFF)
         elif offset in (0x30, 0x31, 0x32, 0x33):
+            pass
+        elif offset == 0x34 and self.drop_peak:
             pass
         else:
             return False
@@ -241,7 +248,9 @@ class Engine:
         # compact, highest state first
         survivors.sort(key=lambda run: -run.state)
         if len(survivors) > RUN_SLOTS:
-            self.dropped = (self.dropped + len(survivors) - RUN_SLOTS) & MASK32
+            dropped = len(survivors) - RUN_SLOTS
+            self.dropped = (self.dropped + dropped) & MASK32
+            self.peak = max(self.peak, dropped)
             survivors = survivors[:RUN_SLOTS]
 
         # write back
@@ -253,10 +262,10 @@ class Engine:
 
 
 class Block:
-    def __init__(self, merge_kept=True, repeat_cap=False):
+    def __init__(self, merge_kept=True, repeat_cap=False, drop_peak=False):
         # merge_kept=False is a deliberately wrong variant for the self-test
         self.merge_kept = merge_kept
-        self.engines = [Engine(e, repeat_cap) for e in range(ENGINES)]
+        self.engines = [Engine(e, repeat_cap, drop_peak) for e in range(ENGINES)]
         self.units = [PredicateUnit() for _ in range(PREDICATES)]
         self.events = 0
         self.records = 0

@@ -76,10 +76,10 @@ def key_in(engine, slot, salt):
 
 
 class Case:
-    def __init__(self, name, seed=1, repeat_cap=False):
+    def __init__(self, name, seed=1, repeat_cap=False, drop_peak=False):
         self.name = name
         self.random = random.Random(seed)
-        self.model = Block(repeat_cap=repeat_cap)
+        self.model = Block(repeat_cap=repeat_cap, drop_peak=drop_peak)
         self.lines = []
         self.segment = 0
         self.event_count = 0
@@ -88,6 +88,7 @@ class Case:
         self.sync_count = 0
         self.total_records = 0
         self.last_time = 0
+        self.next_salt = 2000
 
     # encoding
 
@@ -485,6 +486,11 @@ def core_reset_phases(case):
 
 def ring_reset():
     case = Case("ring_reset", 15)
+    ring_reset_phases(case)
+    case.write()
+
+
+def ring_reset_phases(case):
     two_step_tables(case)
     case.sync()
     keys = [key_in(e, case.random.randrange(512), 40 + e) for e in range(4) for _ in range(8)]
@@ -515,7 +521,6 @@ def ring_reset():
         case.ring_reset(request_word(0x001), delay=delay)
         case.ring_read(0x17B)
     case.finish_phase()
-    case.write()
 
 
 # 6. same key 3, 4 and 5 cycles apart (design review R1)
@@ -908,6 +913,11 @@ def epoch():
 
 def overflow():
     case = Case("overflow", 19)
+    overflow_phases(case)
+    case.write()
+
+
+def overflow_phases(case):
     bit_units(case, 2)
     case.tables(ps={0: [1], 1: [2]}, transitions={0: [1], 1: [2]}, accept=[2], window=1000)
     case.sync()
@@ -954,7 +964,6 @@ def overflow():
     case.drain()
     case.ready(READY_HIGH)
     case.finish_phase()
-    case.write()
 
 
 # 10. backpressure on the match output
@@ -1401,10 +1410,200 @@ def revb_registers():
     case.write()
 
 
+# revision C: revision-A cases on revision C's model, then phases of DROP_PEAK
+
+def peak_access(line):
+    """Return whether a case line is a ring access to an engine's offset 0x34."""
+    word = int(line, 16)
+    address = (word >> 32) & 0xFFF
+    return word >> 152 == RING and 2 <= address >> 8 <= 6 and address & 0xFF == 0x34
+
+
+def revision_c_case(name, seed, phases, allow_control=False):
+    """Build a revision-A case on revision C's model, and hold it to the revision-A case line by line.
+
+    Offset 0x34 answers with status 2 in revision A and reads DROP_PEAK in revision C, so the lines of those
+    accesses may differ, and those of CONTROL as in revision B.
+    """
+    base = Case(name, seed)
+    phases(base)
+    case = Case("revc_" + name, seed, repeat_cap=True, drop_peak=True)
+    phases(case)
+    assert len(case.lines) == len(base.lines)
+    for line, base_line in zip(case.lines, base.lines):
+        allowed = peak_access(base_line) or (allow_control and control_access(base_line))
+        assert line == base_line or allowed, (name, base_line, line)
+    return case
+
+
+PEAKS = [0x234, 0x334, 0x434, 0x534, 0x634]
+
+
+def read_peaks(case):
+    for address in PEAKS:
+        case.ring_read(address)
+
+
+def peak_tables(case):
+    """Unit p is true on bit p of attribute 0 and starts a run in state p + 1, which repeats there."""
+    bit_units(case, 15)
+    every = list(range(1, 16))
+    case.tables(ps={p: [p + 1] for p in range(15)}, transitions={0: every, **{s: [s] for s in every}},
+                accept=[15], window=1000)
+
+
+def drop_event(case, engine, count, time, gap=0):
+    """Send an event of a new key, which sees an empty stack and drops count runs."""
+    case.next_salt += 1
+    salt = case.next_salt
+    key = key_in(engine, (salt * 41) % 512, salt)
+    before = case.model.engines[engine].dropped
+    case.event(key, time, attribute_bits(range(6 + count)), gap=gap)
+    assert case.model.engines[engine].dropped - before == count
+
+
+def rising_peaks(case):
+    """Each engine's peak rises over several events and never falls, and a core reset clears it."""
+    generator = case.random
+
+    # the phases before leave peaks, which a reset of four cycles clears
+    case.sync()
+    read_peaks(case)
+    case.sync()
+    time = case.last_time + 10
+    case.short_reset(key_in(0, 5, 2000), time, attribute_bits(range(15)), hold=4)
+    read_peaks(case)
+    peak_tables(case)
+    case.sync()
+
+    # one to three events per engine and step, each engine's back to back, then every peak read
+    steps = [([1], [2], [4], [0]),
+             ([0], [2, 1], [3], [1]),
+             ([3, 2], [4], [7, 6], [2]),
+             ([2], [1, 5], [6], [4, 3]),
+             ([6, 5], [5], [8], [3]),
+             ([5, 8, 7], [9], [5], [8, 7]),
+             ([7], [3, 8], [9], [7]),
+             ([9], [6], [2], [9, 6])]
+    for number, step in enumerate(steps):
+        for engine, counts in enumerate(step):
+            for count in counts:
+                time += 1
+                drop_event(case, engine, count, time)
+        case.drain()
+        case.sync()
+        read_peaks(case)
+
+        # writes change nothing, and the offsets beside 0x34 have no register
+        if number == 3:
+            case.ring_write(0x234, 0xF)
+            case.ring_write(0x334, 0xFFFFFFFF)
+            case.ring_write(0x634, 0)
+            read_peaks(case)
+            for address in (0x235, 0x236, 0x237, 0x238, 0x23C, 0x23F, 0x224, 0x274, 0x2B4, 0x3F4,
+                            0x435, 0x53F, 0x635, 0x63F):
+                case.ring_read(address)
+            case.ring_write(0x235, 0xF)
+            case.ring_write(0x63F, 0xF)
+            read_peaks(case)
+        case.sync()
+    case.finish_phase()
+
+    # a core reset in mid-traffic, read 0x34 during it and as soon as it ends
+    peak_tables(case)
+    case.sync()
+    for n in range(80):
+        time += generator.choice([0, 1])
+        drop_event(case, n % 4, generator.randrange(10), time, gap=generator.choice([0, 0, 1]))
+    time += 1
+    case.core_reset(key_in(1, 6, 2000), time, attribute_bits(range(15)),
+                    in_reset_accesses=[(0x234, 0, False), (0x634, 0xF, True), (0x534, 0, False)])
+    case.ring_read(0x234)
+    case.drain()
+    case.sync()
+    read_peaks(case)
+
+    # the peak rises again from zero
+    peak_tables(case)
+    case.sync()
+    for engine, count in enumerate((2, 1, 3, 0)):
+        time += 1
+        drop_event(case, engine, count, time)
+    case.drain()
+    case.sync()
+    read_peaks(case)
+    case.finish_phase()
+
+
+def kept_peaks(case):
+    """Ring resets in mid-traffic leave every peak as it is."""
+    generator = case.random
+    peak_tables(case)
+    case.sync()
+    time = case.last_time + 10
+    peaks = (5, 9, 3, 7)
+    for engine, count in enumerate(peaks):
+        time += 1
+        drop_event(case, engine, count, time)
+    case.drain()
+    case.sync()
+    read_peaks(case)
+    case.sync()
+
+    # traffic that drops at most each engine's peak, so every read gives the same value
+    for n in range(1500):
+        engine = n % 4
+        time += generator.choice([0, 1])
+        drop_event(case, engine, generator.randrange(peaks[engine] + 1), time,
+                   gap=generator.choice([0, 1, 3, 6, 8]))
+
+    # ring resets during it, 0x34 read with each release
+    if case.ring_count % 2 == 0:
+        case.ring_read(0x000)
+    case.ring_reset(request_word(0x234, 0xF, True))
+    case.ring_read(0x234)
+    case.ring_read(0x334)
+    case.ring_reset(request_word(0x634))
+    case.ring_read(0x634)
+    for delay in range(1, 9):
+        case.ring_reset(request_word(PEAKS[delay % 5]), delay=delay)
+        case.ring_read(PEAKS[(delay + 2) % 5])
+    case.finish_phase()
+    read_peaks(case)
+    case.sync()
+
+    # the peaks still rise
+    for engine, count in enumerate((6, 9, 4, 8)):
+        time += 1
+        drop_event(case, engine, count, time)
+    case.drain()
+    case.sync()
+    read_peaks(case)
+    case.finish_phase()
+
+
+def revc_overflow():
+    case = revision_c_case("overflow", 19, overflow_phases)
+    rising_peaks(case)
+    case.write()
+
+
+def revc_ring_reset():
+    case = revision_c_case("ring_reset", 15, ring_reset_phases)
+    kept_peaks(case)
+    case.write()
+
+
+def revc_registers():
+    case = revision_c_case("registers", 21, registers_phases, allow_control=True)
+    case.write()
+
+
 def main():
     for make in (workload, hot_key, latency, core_reset, ring_reset, write_buffer, merge,
                  epoch, overflow, backpressure, registers, random_traffic,
-                 revb_hot_key, revb_core_reset, revb_registers):
+                 revb_hot_key, revb_core_reset, revb_registers,
+                 revc_overflow, revc_ring_reset, revc_registers):
         make()
 
 

@@ -359,6 +359,73 @@ class CapTest(unittest.TestCase):
         self.assertEqual(revision_a.engines[0].cap, 0)
 
 
+class DropPeakTest(unittest.TestCase):
+    """Revision C: DROP_PEAK holds the most runs that one event dropped since the last core reset."""
+
+    def setUp(self):
+        self.block = Block(repeat_cap=True, drop_peak=True)
+        every = list(range(1, 16))
+        # predicate p enables state p + 1 alone, and every state starts a run and repeats
+        for p in range(15):
+            unit_equal(self.block, p, 2, 1 << p, 1 << p)
+        configure(self.block, ps={p: [p + 1] for p in range(15)},
+                  transitions={0: every, **{s: [s] for s in every}}, accept=[15], window=1000)
+        self.salt = 0
+
+    def drop(self, engine, count, time=100):
+        # a new key sees an empty stack, so RUN_SLOTS + count states drop count runs
+        self.salt += 1
+        key = key_in(engine, 30 + self.salt, self.salt)
+        self.block.event(key, time, attrs((1 << (RUN_SLOTS + count)) - 1))
+
+    def answer(self, address, data=0, write=False, in_reset=False):
+        word = self.block.ring(request_word(address, data, write), in_reset)
+        return word & 0xFFFFFFFF, (word >> 44) & 0x3
+
+    def test_peak_never_falls(self):
+        peaks = []
+        for count in (3, 1, 5, 0, 4, 9, 8):
+            self.drop(1, count)
+            peaks.append(self.answer(0x334))
+        self.assertEqual([data for data, _ in peaks], [3, 3, 5, 5, 5, 9, 9])
+        self.assertEqual({status for _, status in peaks}, {0})
+        self.assertEqual(self.block.read(0x333), 30)
+
+    def test_engines_apart_and_broadcast(self):
+        for engine, count in enumerate((2, 7, 0, 9)):
+            self.drop(engine, count)
+        self.assertEqual([self.block.read(0x234 + 0x100 * e) for e in range(4)], [2, 7, 0, 9])
+        self.assertEqual(self.answer(0x634), (2, 0))
+
+    def test_write_changes_nothing(self):
+        self.drop(0, 6)
+        self.assertEqual(self.answer(0x234, 0xF, True), (0, 0))
+        self.assertEqual(self.answer(0x634, 0, True), (0, 0))
+        self.assertEqual(self.answer(0x234), (6, 0))
+        self.assertEqual(self.answer(0x234, 1, True, in_reset=True), (0, 1))
+
+    def test_neighbours_answer_status_2(self):
+        for address in (0x235, 0x236, 0x237, 0x238, 0x23C, 0x23F, 0x224, 0x274, 0x2B4, 0x635, 0x63F):
+            self.assertEqual(self.answer(address), (0, 2), hex(address))
+            self.assertEqual(self.answer(address, 1, True), (0, 2), hex(address))
+
+    def test_core_reset_clears(self):
+        self.drop(2, 5)
+        self.block.reset()
+        self.assertEqual(self.block.read(0x434), 0)
+        self.assertEqual(self.block.read(0x433), 0)
+
+    def test_earlier_revisions(self):
+        for block in (Block(), Block(repeat_cap=True)):
+            self.assertEqual(self.answer_of(block, 0x234), (0, 2))
+            self.assertEqual(self.answer_of(block, 0x634, 1, True), (0, 2))
+
+    @staticmethod
+    def answer_of(block, address, data=0, write=False):
+        word = block.ring(request_word(address, data, write))
+        return word & 0xFFFFFFFF, (word >> 44) & 0x3
+
+
 class FullTimeTest(unittest.TestCase):
     """The epoch rule gives the same records as ages taken on full timestamps."""
 
