@@ -57,10 +57,10 @@ STAGE_CORNERS_8_eco := slow fast
 STAGE_CORNERS_9_final := slow fast
 
 # rewrite a stamp only when the sums of its inputs change, so that a new checkout with new dates rebuilds nothing
+# Each make writes its own new sums, so that two makes side by side can stamp the same inputs.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+	@sha256sum $(1) > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs of $@ changed"; fi
 endef
 
 .PHONY: FORCE all synth floorplan place route gds views handoff signoff ci-flow ci-floorplan clean \
@@ -175,3 +175,6 @@ include mk/revb.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/grade_checks.mk
+include mk/spare.mk
+include mk/revc.mk
+include mk/revc_eco.mk
