@@ -178,3 +178,4 @@ include mk/grade_checks.mk
 include mk/spare.mk
 include mk/revc.mk
 include mk/revc_eco.mk
+include mk/spare_checks.mk

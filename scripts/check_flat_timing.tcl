@@ -29,6 +29,19 @@ proc read_file {file} {
   return $text
 }
 
+# constraints with every file that they source from sdc/ in its place, as the spare-cell base's wrappers do
+proc constraints_text {file} {
+  set text ""
+  foreach line [split [read_file $file] \n] {
+    if {[regexp {^\s*source\s+(sdc/\S+)\s*$} $line -> sourced]} {
+      append text [string trimright [constraints_text $sourced] \n] \n
+    } else {
+      append text $line \n
+    }
+  }
+  return [string range $text 0 end-1]
+}
+
 # one session: the flat hierarchy, or one partition alone, in one mode at one corner
 proc run_session {} {
   global levels instances platform sides
@@ -321,21 +334,30 @@ if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) eq "b"} {
   set out [expr {$bad_input ? "$build/flat_revb/bad" : "$build/flat_revb"}]
 }
 
-# A speed grade takes every level from its own folder, each with the grade's constraints.
+# A speed grade takes every level from its own folder, each with the grade's constraints. Revision C is the
+# spare-cell base with the ECO's engine inside, under the base's constraints.
 set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
 if {$grade ne ""} {
-  if {$grade ni {1ghz}} {
-    fail "unknown grade $grade (1ghz)"
+  if {$grade ni {1ghz 1ghz_spare 1ghz_revc}} {
+    fail "unknown grade $grade (1ghz, 1ghz_spare or 1ghz_revc)"
   }
   if {[info exists ::env(FLAT_REVISION)] && $::env(FLAT_REVISION) ne ""} {
     fail "a grade has its own levels, so FLAT_GRADE and FLAT_REVISION don't go together"
   }
+  set base [expr {$grade eq "1ghz_revc" ? "1ghz_spare" : $grade}]
   foreach level $levels {
-    dict set folders $level $grade/$level
-    dict set constraints $level sdc/${level}_$grade.sdc
+    dict set folders $level $base/$level
+    dict set constraints $level sdc/${level}_$base.sdc
+  }
+  if {$grade eq "1ghz_revc"} {
+    dict set folders cep_engine 1ghz_revc/cep_engine
   }
   set out [expr {$bad_input ? "$build/flat_$grade/bad" : "$build/flat_$grade"}]
-  say "$grade grade, levels from $build/$grade with the constraints sdc/LEVEL_$grade.sdc"
+  if {$grade eq "1ghz_revc"} {
+    say "revision C, cep_engine from $build/1ghz_revc and the other levels from $build/$base, with the constraints sdc/LEVEL_$base.sdc"
+  } else {
+    say "$grade grade, levels from $build/$grade with the constraints sdc/LEVEL_$grade.sdc"
+  }
 }
 if {![info exists ::env(FLAT_SESSION)] || $::env(FLAT_SESSION) eq ""} {
   fail "no session command is given (FLAT_SESSION)"
@@ -358,7 +380,9 @@ foreach level $levels {
   if {![file exists $sdc]} {
     fail "input $sdc is missing"
   }
-  file copy $sdc $out/inputs/$level.sdc
+  set channel [open $out/inputs/$level.sdc w]
+  puts -nonewline $channel [constraints_text $sdc]
+  close $channel
   set folder $build/[dict get $folders $level]
   say "copied $level from $folder, netlist of [clock format [file mtime $folder/9_final.v] -format %H:%M], parasitics of [clock format [file mtime $folder/9_final.spef] -format %H:%M]"
 }

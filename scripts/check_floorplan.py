@@ -32,7 +32,7 @@ UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 6.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-GRADES = ["1ghz"]
+GRADES = ["1ghz", "1ghz_spare"]
 
 failures = []
 
@@ -143,8 +143,28 @@ def boxes_overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def spoil(design, masters, targets):
+    # turn the first macro that has a wanted orientation half round, and move the first signal pin to the north edge
+    turned = None
+    for name, component in design["components"].items():
+        wanted = first_match(targets.get("orientations", []), name)
+        if wanted and component["place"] and masters.get(component["master"], {}).get("block"):
+            x, y, _ = component["place"]
+            component["place"] = (x, y, "N" if wanted == "S" else "S")
+            turned = f"{name} turned to {component['place'][2]}"
+            break
+    pins = [name for name, pin in design["pins"].items() if not pin["special"] and pin["place"]]
+    if not pins:
+        print("FAIL  the bad input could not be made: no placed signal pin")
+        sys.exit(1)
+    design["pins"][pins[0]]["place"] = (design["pins"][pins[0]]["place"][0], design["die"][3])
+    print(f"bad input: {turned or 'no macro turned'}, and pin {pins[0]} moved to the north edge")
+
+
 def main():
     arguments = sys.argv[1:]
+    bad_input = "--bad-input" in arguments
+    arguments = [argument for argument in arguments if argument != "--bad-input"]
     grade = None
     if arguments[:1] == ["--grade"] and len(arguments) > 1:
         grade = arguments[1]
@@ -152,7 +172,7 @@ def main():
         if grade not in GRADES:
             sys.exit(f"unknown grade {grade} ({', '.join(GRADES)})")
     if len(arguments) != 2:
-        sys.exit("usage: check_floorplan.py [--grade GRADE] LEVEL DEF")
+        sys.exit("usage: check_floorplan.py [--grade GRADE] [--bad-input] LEVEL DEF")
     level, def_path = arguments
     targets = TARGETS[level]
     settings_name = f"{level}_{grade}" if grade else level
@@ -181,6 +201,8 @@ def main():
         if level == "cep_top" and os.path.exists(view):
             read_lef(view, masters)
     design = read_def(def_path)
+    if bad_input:
+        spoil(design, masters, targets)
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]

@@ -34,9 +34,12 @@ while [ $# -gt 0 ]; do
 done
 
 # sources and netlists of the released levels, or of a speed grade
+# Revision C's layout is an ECO on the spare-cell base, so its only synthesized level is the patched engine.
 sources=rtl
 netlists=$build
 suffix=
+sources_target=revb-sources
+levels=(cep_engine cep_predicate cep_top)
 case $grade in
   "") ;;
   1ghz)
@@ -44,10 +47,22 @@ case $grade in
     netlists=$build/1ghz
     suffix=_1ghz
     ;;
-  *) fail "unknown grade $grade (1ghz)" ;;
+  1ghz_spare)
+    sources=$build/revb/rtl
+    netlists=$build/1ghz_spare
+    suffix=_1ghz_spare
+    ;;
+  1ghz_revc)
+    sources=$build/revc/rtl
+    netlists=$build/1ghz_revc
+    suffix=_1ghz_revc
+    sources_target=revc-sources
+    levels=(cep_engine)
+    ;;
+  *) fail "unknown grade $grade (1ghz, 1ghz_spare or 1ghz_revc)" ;;
 esac
 if [ -n "$grade" ]; then
-  [ -f "$sources/cep_engine.sv" ] || fail "$sources holds no RTL of the $grade grade (make revb-sources writes it)"
+  [ -f "$sources/cep_engine.sv" ] || fail "$sources holds no RTL of the $grade grade (make $sources_target writes it)"
   echo "reset-x: $grade grade, RTL from $sources and netlists from $netlists"
 fi
 out=${RESET_X_OUT:-$build/checks/reset_x$suffix}
@@ -56,7 +71,7 @@ if [ $bad_input -eq 1 ]; then
 fi
 configurations=("$@")
 if [ ${#configurations[@]} -eq 0 ]; then
-  configurations=(rtl cep_engine cep_predicate cep_top)
+  configurations=(rtl "${levels[@]}")
 fi
 if [ $bad_input -eq 1 ]; then
   configurations=(cep_engine)

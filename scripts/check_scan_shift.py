@@ -28,8 +28,20 @@ REVISION_LEVELS = {"a": LEVELS, "b": ["cep_engine", "cep_top"]}
 source_of = SOURCES["a"]
 
 # folder of each level of a speed grade, which builds revision B anew with settings of its own
-GRADES = {"1ghz": {level: (os.path.join("1ghz", level), "4_gplace.log") for level in LEVELS}}
+GRADES = {"1ghz": {level: (os.path.join("1ghz", level), "4_gplace.log") for level in LEVELS},
+          "1ghz_spare": {level: (os.path.join("1ghz_spare", level), "4_gplace.log") for level in LEVELS}}
 settings_suffix = ""
+
+# Revision C is a metal-only ECO on the spare-cell base, so its chains are the base's and its stitching report is
+# the base's. The last item names how the layout was made from the base's routed level: the ECO's stamp holds the
+# sum of the base's database, and the top is a copy of the base's.
+GRADES["1ghz_revc"] = {
+    "cep_engine": ("1ghz_revc/cep_engine", "4_gplace.log", "1ghz_spare/cep_engine", "eco.sha"),
+    "cep_predicate": ("1ghz_spare/cep_predicate", "4_gplace.log"),
+    "cep_top": ("1ghz_revc/cep_top", "4_gplace.log", "1ghz_spare/cep_top", "copy"),
+}
+GRADE_LEVELS = {"1ghz_revc": ["cep_engine", "cep_top"]}
+GRADE_SETTINGS = {"1ghz_revc": "_1ghz_spare"}
 
 # chains of the top that run through the partitions: top chain, partition instance, partition chain
 PARTITION_CHAINS = [(2, "cep_predicate", 0), (3, "cep_predicate", 1)] + [
@@ -55,13 +67,45 @@ def run(label, command, log_path, timeout):
     return result.returncode
 
 
+def file_sum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 24), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_base(build, level, folder, base, link, stage):
+    # the ECO's layout must come from the base's routed level whose report is read
+    if link == "eco.sha":
+        database = os.path.join(build, base, "9_final.odb")
+        stamp = os.path.join(build, folder, "eco.sha")
+        if not os.path.exists(database) or not os.path.exists(stamp):
+            fail(f"{database} or {stamp} is missing")
+        stamped = [line.split()[0] for line in open(stamp)
+                   if line.split() and line.split()[-1].endswith(f"{base}/9_final.odb")]
+        if stamped != [file_sum(database)]:
+            fail(f"{build}/{folder} was not made from {database}")
+    elif link == "copy":
+        layout = os.path.join(build, base, f"{stage}.def")
+        if not os.path.exists(layout):
+            fail(f"{layout} is missing")
+        if file_sum(layout) != file_sum(os.path.join(build, folder, f"{stage}.def")):
+            fail(f"{build}/{folder}/{stage}.def is not a copy of {layout}")
+    else:
+        fail(f"unknown link {link} of {level} to its base")
+    print(f"scan-shift: {level} in {build}/{folder} was made from {build}/{base}, whose chains it keeps")
+
+
 def snapshot(build, level, work, stage):
     # copy the inputs first, because the flow may rewrite them during the check
     os.makedirs(work, exist_ok=True)
-    folder, report = source_of[level]
+    folder, report = source_of[level][:2]
+    base, link = source_of[level][2:] if len(source_of[level]) > 2 else (folder, None)
     names = [f"{stage}.def", report] + ([f"{level}.lef"] if level in PARTITIONS else [])
+    sources = {name: os.path.join(build, base if name == report else folder, name) for name in names}
     for name in names:
-        source = os.path.join(build, folder, name)
+        source = sources[name]
         if not os.path.exists(source):
             fail(f"{source} is missing")
 
@@ -69,8 +113,8 @@ def snapshot(build, level, work, stage):
     # beside the report, and the placement stage's stamp holds the sum of the global placement it started from.
     # The ECO stage writes the sum of the DEF that it saved into its own report.
     if report == "4_gplace.log":
-        placement = os.path.join(build, folder, "4_gplace.odb")
-        stamp = os.path.join(build, folder, "5_place.sha")
+        placement = os.path.join(build, base, "4_gplace.odb")
+        stamp = os.path.join(build, base, "5_place.sha")
         if not os.path.exists(placement) or not os.path.exists(stamp):
             fail(f"{placement} or {stamp} is missing")
         with open(placement, "rb") as handle:
@@ -86,21 +130,30 @@ def snapshot(build, level, work, stage):
         if stated != [layout_sum]:
             fail(f"{build}/{folder}/{report} does not belong to {build}/{folder}/{stage}.def")
 
+    if link:
+        check_base(build, level, folder, base, link, stage)
+
     for name in names:
-        source = os.path.join(build, folder, name)
+        source = sources[name]
         before = os.stat(source)
         shutil.copy2(source, os.path.join(work, name))
         after = os.stat(source)
         if (before.st_mtime, before.st_size) != (after.st_mtime, after.st_size):
             fail(f"{source} was rewritten while it was copied")
-    print(f"scan-shift: copied {', '.join(names)} of {level} from {build}/{folder} into {work}")
+    if link:
+        print(f"scan-shift: copied {', '.join(names)} of {level} from {build}/{folder}, the report from "
+              f"{build}/{base}, into {work}")
+    else:
+        print(f"scan-shift: copied {', '.join(names)} of {level} from {build}/{folder} into {work}")
 
 
 def break_chains(work, stage):
     # report chain 0 one flop longer than stitched, and cut scan_out[1] from its last flop
+    # The spare-cell base reports each chain again after the spares are spliced in, and the last line counts.
     log_path = os.path.join(work, source_of["cep_engine"][1])
     text = open(log_path).read()
-    match = re.search(r"(scan: chain 0 on \S+ from scan_in\[0\] through )(\d+)", text)
+    matches = list(re.finditer(r"(scan: chain 0 on \S+ from scan_in\[0\] through )(\d+)", text))
+    match = matches[-1] if matches else None
     if not match:
         fail("the bad input could not be made: no chain 0 in the report")
     text = text[:match.start(2)] + str(int(match.group(2)) + 1) + text[match.end(2):]
@@ -340,15 +393,19 @@ def main():
     global source_of, settings_suffix
     source_of = SOURCES[args.revision]
     suffix = "" if args.revision == "a" else f"_rev{args.revision}"
+    chosen = bool(args.levels)
     if not args.levels:
         args.levels = REVISION_LEVELS[args.revision]
     if args.grade:
         if args.revision != "a":
             fail("a grade has its own sources, so --grade and --revision don't go together")
         source_of = GRADES[args.grade]
-        settings_suffix = suffix = f"_{args.grade}"
+        suffix = f"_{args.grade}"
+        settings_suffix = GRADE_SETTINGS.get(args.grade, suffix)
+        if args.grade in GRADE_LEVELS and not chosen:
+            args.levels = GRADE_LEVELS[args.grade]
         print(f"scan-shift: {args.grade} grade, levels from "
-              f"{', '.join(os.path.join(args.build, folder) for folder, _ in source_of.values())}")
+              f"{', '.join(os.path.join(args.build, source[0]) for source in source_of.values())}")
     if args.bad_input:
         args.levels = ["cep_engine"]
         if args.out is None:
@@ -358,6 +415,8 @@ def main():
     for level in args.levels:
         if level not in REVISION_LEVELS[args.revision]:
             fail(f"no level {level} in revision {args.revision.upper()}")
+        if args.grade in GRADE_LEVELS and level not in GRADE_LEVELS[args.grade]:
+            fail(f"no level {level} in the {args.grade} grade")
     args.out = os.path.join(args.out, args.stage)
 
     # copy and convert every level that a checked level needs

@@ -15,7 +15,15 @@ PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL_THRESHOLD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # speed grades, each with its own folder of levels and its own sign-off names
-GRADES = ["1ghz"]
+# Revision C lays out only the engine anew, and its top's sign-off run and IR figure are its own, but its predicate
+# partition is the spare-cell base's.
+GRADES = {
+    "1ghz": {level: f"{level}_1ghz" for level in LEVELS},
+    "1ghz_spare": {level: f"{level}_1ghz-spare" for level in LEVELS},
+    "1ghz_revc": {"cep_engine": "cep_engine_1ghz-revc", "cep_predicate": "cep_predicate_1ghz-spare",
+                  "cep_top": "cep_top_1ghz-revc"},
+}
+GRADE_LEVELS = {"1ghz_revc": ["cep_engine"]}
 
 failures = []
 
@@ -106,25 +114,25 @@ def ir_figure(path):
     return float(value), check.get("status")
 
 
-def ir_share(level, suffix=""):
-    with open(f"signoff/{level}{suffix}.limits.toml", "rb") as source:
+def ir_share(name):
+    with open(f"signoff/{name}.limits.toml", "rb") as source:
         limits = tomllib.load(source)
     return limits.get("limits", {}).get("ir_drop_pct")
 
 
-def check_ir(reports, suffix=""):
+def check_ir(reports, names):
     print(f"checking the IR split: the worst partition and the top together under {IR_TOTAL_LIMIT_PCT:.0f}%")
 
     # shares of the limits files
     shares = {}
     for level in LEVELS:
         try:
-            shares[level] = ir_share(level, suffix)
+            shares[level] = ir_share(names[level])
         except (OSError, tomllib.TOMLDecodeError) as error:
             report(False, f"{level}: no IR share ({error})")
             continue
         if shares[level] is None:
-            report(False, f"{level}: signoff/{level}{suffix}.limits.toml sets no ir_drop_pct")
+            report(False, f"{level}: signoff/{names[level]}.limits.toml sets no ir_drop_pct")
     if all(shares.get(level) is not None for level in LEVELS):
         worst_share = max(shares[level] for level in PARTITIONS)
         report(worst_share + shares["cep_top"] < IR_TOTAL_LIMIT_PCT,
@@ -134,7 +142,7 @@ def check_ir(reports, suffix=""):
     # drops that the sign-off reports measured
     drops = {}
     for level in LEVELS:
-        path = os.path.join(reports, level + suffix, "report.json")
+        path = os.path.join(reports, names[level], "report.json")
         if not os.path.exists(path):
             report(False, f"{level}: no sign-off report {path}")
             continue
@@ -155,7 +163,7 @@ def check_ir(reports, suffix=""):
         report(False, "the IR split can't be judged without the sign-off report of every level")
 
 
-def make_bad_input(build, out, suffix=""):
+def make_bad_input(build, out, names):
     # an engine layout with half its RVT cells made SLVT, and reports whose drops add to over 3%
     source = layout_of(build, "cep_engine", None)
     if source is None:
@@ -179,8 +187,8 @@ def make_bad_input(build, out, suffix=""):
             copy.write(line)
     drops = {"cep_engine": 1.35, "cep_predicate": 1.38, "cep_top": 1.7}
     for level, drop in drops.items():
-        os.makedirs(os.path.join(out, "signoff", level + suffix), exist_ok=True)
-        with open(os.path.join(out, "signoff", level + suffix, "report.json"), "w") as report_file:
+        os.makedirs(os.path.join(out, "signoff", names[level]), exist_ok=True)
+        with open(os.path.join(out, "signoff", names[level], "report.json"), "w") as report_file:
             json.dump({"name": level, "verdict": "FAIL", "not_run": [], "figures": {"ir_drop_pct": drop},
                        "checks": {"ir": {"status": "pass" if drop <= 1.5 else "fail", "items": [],
                                          "figures": {"ir_drop_pct": {"value": drop, "recorded": True, "scale": 1}}}}},
@@ -194,7 +202,7 @@ def main():
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     build = os.environ.get("BUILD", "build")
     parser = argparse.ArgumentParser(description="Check the targets that sign-off does not measure.")
-    parser.add_argument("levels", nargs="*", default=LEVELS)
+    parser.add_argument("levels", nargs="*")
     parser.add_argument("--build", default=build)
     parser.add_argument("--stage", help="layout stage to read, such as 5_place (default: 9_final, else 5_place)")
     parser.add_argument("--reports", default=os.path.join(build, "signoff"),
@@ -205,14 +213,18 @@ def main():
     parser.add_argument("--bad-input", action="store_true", help="check a made-up bad engine layout and reports")
     args = parser.parse_args()
     suffix = ""
+    names = {level: level for level in LEVELS}
+    if not args.levels:
+        args.levels = GRADE_LEVELS.get(args.grade, LEVELS)
     if args.grade:
         suffix = f"_{args.grade}"
+        names = GRADES[args.grade]
         args.build = os.path.join(args.build, args.grade)
         print(f"{args.grade} grade: levels from {args.build}, sign-off runs "
-              f"{', '.join(os.path.join(args.reports, level + suffix) for level in LEVELS)}")
+              f"{', '.join(os.path.join(args.reports, names[level]) for level in LEVELS)}")
     if args.bad_input:
         out = os.path.join(build, "checks", "bad", "targets" + suffix)
-        stage = make_bad_input(args.build, out, suffix)
+        stage = make_bad_input(args.build, out, names)
         args.build, args.reports, args.stage, args.levels = out, os.path.join(out, "signoff"), stage, ["cep_engine"]
     for level in args.levels:
         if level not in LEVELS:
@@ -221,7 +233,7 @@ def main():
     if args.only in (None, "slvt"):
         check_thresholds(args.build, args.levels, args.stage)
     if args.only in (None, "ir"):
-        check_ir(args.reports, suffix)
+        check_ir(args.reports, names)
 
     if failures:
         print(f"{len(failures)} checks failed")
