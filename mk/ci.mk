@@ -3,7 +3,7 @@
 SIGNOFF_JOBS ?= 8
 CI_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-revb ci-grade ci-functions ci-early ci-summary
+.PHONY: ci ci-model ci-function ci-revb ci-grade ci-spare ci-revc ci-functions ci-early ci-summary
 
 # model self-test
 ci-model:
@@ -45,10 +45,28 @@ ci-grade: revb-sources
 	    --out $(CI_OUT)/ci_$$config 2>&1 | sed -u "s/^/$$config: /" || exit 1; \
 	done
 
-# Revision B's and the grade's checks run beside revision A's, on the cores that those leave free, so that they add
-# little time. Their lines carry the configuration's name, because the sets of checks print at once.
+# the spare-cell base and revision C on the patched copies: lock, design rules and bench of each of their levels
+SPARE_SIGNOFF_JOBS ?= 2
+ci-spare: revb-sources
+	@for config in $(SPARE_CONFIGS); do \
+	  echo "ci: lock, design and bench of $$config"; \
+	  signoff run signoff/$$config.toml -j $(SPARE_SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(CI_OUT)/ci_$$config 2>&1 | sed -u "s/^/$$config: /" || exit 1; \
+	done
+
+REVC_CONFIGS := cep_engine_1ghz-revc cep_top_1ghz-revc
+ci-revc: revc-sources
+	@for config in $(REVC_CONFIGS); do \
+	  echo "ci: lock, design and bench of $$config"; \
+	  signoff run signoff/$$config.toml -j $(SPARE_SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(CI_OUT)/ci_$$config 2>&1 | sed -u "s/^/$$config: /" || exit 1; \
+	done
+
+# Revision B's, the 1 GHz grade's, the spare-cell base's and revision C's checks run beside revision A's, on the
+# cores that those leave free, so that they add little time. Their lines carry the configuration's name, because the
+# sets of checks print at once.
 ci-functions:
-	$(MAKE) -j 3 ci-function ci-revb ci-grade
+	$(MAKE) -j 5 ci-function ci-revb ci-grade ci-spare ci-revc
 
 CI_STEPS := ci-model ci-functions ci-flow ci-floorplan ci-early
 ci: $(CI_STEPS)
