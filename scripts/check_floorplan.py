@@ -226,11 +226,15 @@ def main():
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
-    utilization = 100.0 * used / core_area
+
+    # spare cells are planned on top of the level's own logic, so they are counted apart
+    spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for name, box in boxes.items() if name.startswith("spare_"))
+    utilization = 100.0 * (used - spare_area) / core_area
+    spares = f", less {spare_area:.0f} um2 of spare cells ({100.0 * spare_area / core_area:.1f} points)" if spare_area else ""
     if "utilization" in targets:
         goal = targets["utilization"]
         report(goal - UTILIZATION_BELOW <= utilization <= goal + UTILIZATION_ABOVE,
-               f"utilization {utilization:.1f}% (cells, taps and macros over {core_area:.0f} um2 of core) "
+               f"utilization {utilization:.1f}% (cells, taps and macros over {core_area:.0f} um2 of core{spares}) "
                f"against a start of {goal:.0f}%, within -{UTILIZATION_BELOW:.0f}/+{UTILIZATION_ABOVE:.0f} points")
     else:
         print(f"note  utilization {utilization:.1f}% (no target at this level)")
