@@ -11,7 +11,10 @@ from the requirements, the plan, the interface guide and this table, with the
 RTL read only where they left a case open. Rows G1 to G3 come from a review of
 the 1 GHz grade's targets and budgets, which recomputed the released figures at
 1.0 ns from the grade's limits, its plan section and the released constraints
-and run records. Each finding below gives the case that failed, its severity, what was
+and run records. Rows M1 to M3 come from a review of the spare-cell base and
+revision C, made from the requirements, the plan's sections on both, the
+interface guide, the engine's register and merge RTL, the flow, the sign-off
+configurations and the release records. Each finding below gives the case that failed, its severity, what was
 changed, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument. A row whose cover does not exist yet says so.
 
@@ -255,3 +258,45 @@ changed, and the test or run that covers it. Bench runs are named by their
        as shares: the event ports keep 65% and 20 ps, ``evt_rst_n`` the top's
        40% and 230 ps.
      - flat timing of the hierarchy at 1.0 ns, runs r29, r30 and r31
+   * - M1
+     - The first count of about 25 gates does not build ``DROP_PEAK``. The
+       full decode of 0x34 (0x35 to 0x37 must still answer status 2), the
+       4-bit compare, the load or hold with the synchronous clear, and the
+       read data and error terms need 29 to 33 two-input gates before the
+       inverters that Q-less flops force. With one NAND2 and one NOR2 in each
+       cluster the fix would span ten or more clusters, 15 to 21 um apart, and
+       50 to 65 um of wire that no spare buffer can break.
+     - medium
+     - The patch was mapped onto the spare types before the base was placed:
+       50 gates and 4 flip-flops with their Q inverters, and up to five
+       inverters more where the base ends a register's data on another gate.
+       The engine has one group at the centre of the registers that the fix
+       touches, holding twice that mix, beside 26 small clusters. Gates that
+       drive a register's data take the spare nearest it.
+     - ``make check-spares`` (group within 10 um of its registers, twice the
+       mapped patch by type), and the ECO's sign-off at 1.0 ns
+       (``cep_engine_1ghz-revc``), run r33
+   * - M2
+     - The cluster's two-input multiplexer does not exist in the kit, whose
+       AO, OA, SIMPLE, INVBUF and SEQ libraries hold AO22, AOI22, XOR2 and MAJ
+       cells but no MUX.
+     - low
+     - Each cluster holds an AO22 and an inverter for its select, as the scan
+       stage builds its own multiplexer. Revision C's load or hold uses AO22
+       cells with a true and an inverted select.
+     - ``make check-spares`` (the mix of every cluster by type), run r33
+   * - M3
+     - Revision C is metal-only only against a base that no release holds.
+       Every base layer of the re-placed levels differs from release 1.1's
+       1 GHz layouts, so for a chip built on release 1.1 the fix is not
+       metal-only, and under release 1.1's names the sign-off's record check
+       would either fail the new base or overwrite release 1.1's rows, with
+       two layouts handed off under one name.
+     - medium
+     - The base has its own configuration names (``cep_*_1ghz-spare``), rows
+       in the run table, build and hand-off folders, and revision C its own
+       (``cep_*_1ghz-revc``). Release 1.1's grade builds as before under its
+       names, and the plan and the integration notes state that revision C
+       is metal-only against the spare-cell base alone.
+     - the byte-for-byte comparison of release 1.1's layouts in the release
+       run of release 1.2 (not run yet)

@@ -361,3 +361,39 @@ same file names as the other levels, and ``make LEVEL-1ghz-handoff`` writes one
 of them. Their SDC files hold the grade's constraints. ``make grade`` rebuilds
 the grade's layouts and views in ``build/1ghz/``, and ``make grade-signoff``
 signs them off.
+
+Spare-cell base
+---------------
+
+The spare-cell base is the 1 GHz grade laid out again with spare cells at every
+level, so that a later fix can be made in metal alone. It has the grade's
+function, pins, outline, supply, constraints and outside budgets, and drops
+into the grade's place on your chip in the same way. Its layout inside the
+outline is its own, so its timing views differ from the grade's. The spares
+are about 1% to 2% of each level's cells, in small clusters spread over the
+rows, and in the engine also in one larger group beside its register file and
+counters (the plan, section "Spare-cell base"). In the top they stand in the
+west column of rows and at the strip's east end, so the strip under the
+engines is as free as in the grade. Spare flip-flops are in the scan chains,
+so the chains are longer than the grade's by the spare flip-flops of each
+level, and you must shift that many more cycles: 25 and 9 more in engine
+chains 0 and 1, 8 more in each predicate chain, and 20 more in the top's chain
+1 (``clk``).
+
+Choose the base over release 1.1's 1 GHz grade if you may need a fix after
+your masks for the base layers are made. ``make handoff`` writes its views to
+``build/handoff/LEVEL-1ghz-spare/``, and ``make spare`` rebuilds its layouts
+and views in ``build/1ghz_spare/``.
+
+Revision C
+----------
+
+Revision C adds the read-only register ``DROP_PEAK`` at engine offset 0x34
+(the interface guide, section "Registers"). It is a metal-only change of the
+spare-cell base's engine: only wires and vias on M1 to M6 differ, so it keeps
+every base layer of the spare-cell base, and against it only the metal masks
+of the engine change. It is not a metal-only change of release 1.1's 1 GHz
+grade, whose base layers all differ. The top of revision C is the base's top
+with revision C's engine inside, and its own layout is the base's unchanged.
+``make handoff`` writes its views to ``build/handoff/cep_engine-1ghz-revc/``
+and ``build/handoff/cep_top-1ghz-revc/``.

@@ -808,3 +808,53 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 82,974
      - 26,142
+   * - `r32 <r32_revc_patch.rst>`_
+     - ``cep_engine`` and ``cep_top``, revision C
+     - bench, coverage and mutants of the patched RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r33 <r33_spare_base.rst>`_
+     - ``cep_engine_1ghz-spare``
+     - spare-cell base, working build: SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.007
+     - 1
+     - 0
+     - 10,207
+     - 28,099
+   * - `r33 <r33_spare_base.rst>`_
+     - ``cep_predicate_1ghz-spare``
+     - spare-cell base, working build: SIGNOFF PASS
+     - +0.020
+     - 0
+     - +0.009
+     - 2,229
+     - 0
+     - 2,928
+     - 19,338
+   * - `r33 <r33_spare_base.rst>`_
+     - ``cep_top_1ghz-spare``
+     - spare-cell base, working build: SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.008
+     - 4
+     - 0
+     - 83,154
+     - 26,839
+   * - `r34 <r34_revc_eco.rst>`_
+     - ``cep_engine_1ghz-revc``
+     - metal-only ECO, working build: SIGNOFF PASS
+     - +0.092
+     - 0
+     - +0.007
+     - 2
+     - 0
+     - 10,207
+     - 28,099

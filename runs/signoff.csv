@@ -51,6 +51,41 @@ cep_engine_1ghz,setup_slack_ns,0.042403
 cep_engine_1ghz,synth_cells,22470
 cep_engine_1ghz,timed_endpoints,27034
 cep_engine_1ghz,wire_length_um,225949
+cep_engine_1ghz-revc,bench_engine_events_per_kcycle,899
+cep_engine_1ghz-revc,bench_events_per_kcycle,1000
+cep_engine_1ghz-revc,bench_hot_engine_events_per_kcycle,875
+cep_engine_1ghz-revc,bench_hot_events_per_kcycle,515
+cep_engine_1ghz-revc,bench_latency,15
+cep_engine_1ghz-revc,cell_area_um2,4526.43
+cep_engine_1ghz-revc,core_area_um2,18198.9
+cep_engine_1ghz-revc,die_area_um2,18509
+cep_engine_1ghz-revc,eco_cell_changes,0
+cep_engine_1ghz-revc,excepted_endpoints,0
+cep_engine_1ghz-revc,exceptions,1
+cep_engine_1ghz-revc,hold_slack_ns,0.007489
+cep_engine_1ghz-revc,period_ns,1
+cep_engine_1ghz-revc,power_mw,34.7376
+cep_engine_1ghz-revc,setup_slack_ns,0.091537
+cep_engine_1ghz-revc,synth_cells,22063
+cep_engine_1ghz-revc,timed_endpoints,27110
+cep_engine_1ghz-revc,wire_length_um,227951
+cep_engine_1ghz-spare,bench_engine_events_per_kcycle,899
+cep_engine_1ghz-spare,bench_events_per_kcycle,1000
+cep_engine_1ghz-spare,bench_hot_engine_events_per_kcycle,875
+cep_engine_1ghz-spare,bench_hot_events_per_kcycle,515
+cep_engine_1ghz-spare,bench_latency,15
+cep_engine_1ghz-spare,cell_area_um2,4526.43
+cep_engine_1ghz-spare,core_area_um2,18198.9
+cep_engine_1ghz-spare,die_area_um2,18509
+cep_engine_1ghz-spare,excepted_endpoints,0
+cep_engine_1ghz-spare,exceptions,1
+cep_engine_1ghz-spare,hold_slack_ns,0.007489
+cep_engine_1ghz-spare,period_ns,1
+cep_engine_1ghz-spare,power_mw,34.7369
+cep_engine_1ghz-spare,setup_slack_ns,0.112714
+cep_engine_1ghz-spare,synth_cells,22470
+cep_engine_1ghz-spare,timed_endpoints,27102
+cep_engine_1ghz-spare,wire_length_um,227143
 cep_predicate,bench_engine_events_per_kcycle,899
 cep_predicate,bench_events_per_kcycle,1000
 cep_predicate,bench_hot_engine_events_per_kcycle,875
@@ -85,6 +120,23 @@ cep_predicate_1ghz,setup_slack_ns,0.02542
 cep_predicate_1ghz,synth_cells,14404
 cep_predicate_1ghz,timed_endpoints,14816
 cep_predicate_1ghz,wire_length_um,164448
+cep_predicate_1ghz-spare,bench_engine_events_per_kcycle,899
+cep_predicate_1ghz-spare,bench_events_per_kcycle,1000
+cep_predicate_1ghz-spare,bench_hot_engine_events_per_kcycle,875
+cep_predicate_1ghz-spare,bench_hot_events_per_kcycle,515
+cep_predicate_1ghz-spare,bench_latency,15
+cep_predicate_1ghz-spare,cell_area_um2,2876.3
+cep_predicate_1ghz-spare,core_area_um2,4203.59
+cep_predicate_1ghz-spare,die_area_um2,4480.2
+cep_predicate_1ghz-spare,excepted_endpoints,0
+cep_predicate_1ghz-spare,exceptions,1
+cep_predicate_1ghz-spare,hold_slack_ns,0.008996
+cep_predicate_1ghz-spare,period_ns,1
+cep_predicate_1ghz-spare,power_mw,4.76269
+cep_predicate_1ghz-spare,setup_slack_ns,0.019614
+cep_predicate_1ghz-spare,synth_cells,14404
+cep_predicate_1ghz-spare,timed_endpoints,14848
+cep_predicate_1ghz-spare,wire_length_um,164764
 cep_top,bench_engine_events_per_kcycle,899
 cep_top,bench_events_per_kcycle,1000
 cep_top,bench_hot_engine_events_per_kcycle,875
@@ -139,3 +191,21 @@ cep_top_1ghz,setup_slack_ns,0.021717
 cep_top_1ghz,synth_cells,22867
 cep_top_1ghz,timed_endpoints,30102
 cep_top_1ghz,wire_length_um,321938
+cep_top_1ghz-spare,bench_engine_events_per_kcycle,899
+cep_top_1ghz-spare,bench_events_per_kcycle,1000
+cep_top_1ghz-spare,bench_hot_engine_events_per_kcycle,875
+cep_top_1ghz-spare,bench_hot_events_per_kcycle,515
+cep_top_1ghz-spare,bench_latency,15
+cep_top_1ghz-spare,cell_area_um2,4527.02
+cep_top_1ghz-spare,core_area_um2,107498
+cep_top_1ghz-spare,die_area_um2,108237
+cep_top_1ghz-spare,excepted_endpoints,492
+cep_top_1ghz-spare,exceptions,5
+cep_top_1ghz-spare,hold_slack_ns,0.007761
+cep_top_1ghz-spare,max_delays_ns,1
+cep_top_1ghz-spare,period_ns,1
+cep_top_1ghz-spare,power_mw,157.576
+cep_top_1ghz-spare,setup_slack_ns,0.033758
+cep_top_1ghz-spare,synth_cells,22838
+cep_top_1ghz-spare,timed_endpoints,30142
+cep_top_1ghz-spare,wire_length_um,329808
