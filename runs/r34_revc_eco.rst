@@ -80,6 +80,11 @@ the ECO netlist.
 Sign-off on the working build
 -----------------------------
 
+The top of revision C is the base's routed top copied as it is, with its GDS
+merged again around revision C's engine, and its ``[frozen]`` table holds
+ports, netlist, clock tree, pins, pin order, outline, placement and the wires
+of M1 to M9 against the base's top before its filler stage.
+
 .. list-table::
    :header-rows: 1
 
@@ -93,9 +98,21 @@ Sign-off on the working build
      - +91.5
      - +7.5
      - 34.7
+   * - ``cep_top_1ghz-revc``
+     - SIGNOFF PASS, 30 checks
+     - +33.8
+     - +7.8
+     - 157.6
 
 The engine's gate-level runs of the bench, revision C's cases among them,
 passed on the ECO netlist (24 of 24). Mutants caught 29 of 30 and 19 of 20 in
 control logic, coverage reached 100% of lines and branches, and the cell
 change goal (``cells_added + cells_removed + cells_moved + cells_resized`` at
 most 0) passed.
+
+Flat timing of the base's hierarchy with revision C's engine inside
+(``make check-flat-revc``) passed at 1.0 ns with +24.9 ps of setup
+(``evt_tready``) and +2.9 ps of hold (an event input of the predicate column),
+as the base gives without it. The own checks of revision C (four-state reset of
+the patched RTL and its synthesized engine, scan shift through every chain,
+SLVT share 5.6%, IR split 0.296% and 0.683%, cap pins) passed.

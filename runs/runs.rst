@@ -858,3 +858,13 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 10,207
      - 28,099
+   * - `r34 <r34_revc_eco.rst>`_
+     - ``cep_top_1ghz-revc``
+     - the base's top with revision C's engine, working build: SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.008
+     - 4
+     - 0
+     - 83,154
+     - 26,839

@@ -10,8 +10,10 @@ engine partition `cep_engine`, each with four `fakeram_256x128` macros.
 
 ![The routed top: predicate column at the west edge, four engines in a row above the top's strip](runs/cep_top.png)
 
-The pictures in `runs/` show M1 to M9 and their vias of the clean build of
-run r31 (commit b419a34), drawn by `make pictures`.
+The pictures in `runs/` show M1 to M9 and their vias, drawn by `make
+pictures`: the released levels' from the clean build of run r31 (commit
+b419a34), and the spare-cell base's and revision C's from the working build of
+runs r33 and r34 (commit 4d6441f).
 
 ## Status
 
@@ -53,6 +55,24 @@ of release 1.0.1, unchanged, and the 1 GHz grade of revision B. Release 1.1
 is commit 7f361e4, which records it. `tb/pending` does not exist, so the bench
 has no open item.
 
+Release 1.2 is under way and not made yet. It adds the spare-cell base of the
+1 GHz grade (plan section "Spare-cell base"), the grade laid out again with
+1% to 2% spare cells at every level, under its own names `cep_engine_1ghz-spare`,
+`cep_predicate_1ghz-spare` and `cep_top_1ghz-spare`, and revision C on it
+(plan section "Revision C"): the read-only register `DROP_PEAK` at engine
+offset 0x34, built as a metal-only ECO that connects spare cells of the routed
+base engine and changes only wires and vias on M1 to M6
+(`cep_engine_1ghz-revc`, and `cep_top_1ghz-revc`, the base's top unchanged
+with revision C's engine inside). Revision C is metal-only against the
+spare-cell base alone, not against release 1.1's 1 GHz grade. On the working
+build at commit 4d6441f (runs r32 to r34), all five configurations gave SIGNOFF PASS, and the ECO added,
+removed, moved and resized no cell, rerouted 92 nets and was proved equivalent
+to the patched RTL. The own checks passed on both (four-state reset, scan
+shift with the spare flops in the chains, flat timing at 1.0 ns, SLVT share,
+IR split, floorplan and scan targets, cap pins and the spare check). One clean
+`make signoff` of all thirteen configurations and `signoff run --release` on
+each have not passed yet, so release 1.2 stays in `signoff/pending`.
+
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
 cell and is proved equivalent to the patched RTL (run r24), and its top is
@@ -69,6 +89,14 @@ Open, listed in `signoff/pending`:
   reduced capacity after repair, on 9 edges with no edge short of tracks, and
   its predicate column 2,518; both route with no marker (runs r30 and r31 at
   commits f622613 and b419a34).
+- The spare-cell base's top ends its global route 4 tracks over after repair,
+  on 4 edges, and its predicate column 2,229; both route with no marker (run
+  r33 at commit 4d6441f).
+- The locked bench reaches `DROP_PEAK` only through the ring stop's
+  synchronizer, so its earliest read after a core reset reaches engine 0 28
+  core cycles after the engine's reset ends, not in the first cycle (run r32).
+  After a ring reset the read arrives in the first cycle.
+- Release 1.2 is not made (above).
 
 The predicate column's global route also ends 4,651 tracks over the router's
 reduced capacity, on edges with free tracks, and routes clean (run r25 at
@@ -106,50 +134,59 @@ sign-offs. The 1 GHz column comes from run r31, the sign-off of both grades
 from a clean checkout of commit b419a34, and its own checks (run r30, from
 commit f622613, gave the same figures). Its
 limits are the grade's: 1.0 ns, 650 ps of ingress and 450 ps of match output
-outside.
+outside. The spare-cell base's and revision C's columns come from runs r33
+and r34 on the working build at commit 4d6441f, with the base's flat timing
+and own checks from the same build; no clean checkout has built them yet.
 
-| Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns | at 1.0 ns: engine +0.042 ns, predicate +0.025 ns, top +0.022 ns; flat hierarchy +0.004 ns |
-| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns | engine +0.0074 ns, predicate +0.0102 ns, top +0.0097 ns; flat +0.0028 ns |
-| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level |
-| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same | 650 ps outside: met, the top's worst setup path (`evt_tdata[247]`) has +0.022 ns |
-| Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack |
-| Ring ports | 4.0 ns outside | met within the top's slack | the same | the same |
-| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) | engine 1.2%, predicate 2.0%, top 3.4% (own check) |
-| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed | the released outlines |
-| Channels between partitions | at most 12 um | 6 um | 6 um | 6 um |
-| Routing layers | M1-M6 partitions, M1-M7 top | as required | as required | as required |
-| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21%, top 0.58% | engine 0.27%, predicate 0.23%, top 0.67% |
-| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` |
-| Power on the workload | | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW | engine 34.2 mW, predicate 4.78 mW, top 155.4 mW |
-| Latency, accepted event to record | at most 16 cycles | 15 | 15 | 15 |
-| Sustained events | 1000 per 1000 cycles | 1000 | 1000 | 1000 |
-| One hot key | 500 per 1000 cycles | 515 | 515 | 515 |
-| One engine alone (every key to engine 0) | 875 per 1000 cycles, the interface guide's figure | 875 | 875 | 875 |
-| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) | the same | the same |
-| ECO | at most 300 old instances moved or resized, equivalent to the changed RTL | | 0 moved, 0 resized, 1,360 cells added and 699 removed; proved equivalent | not applicable: a new implementation |
-| Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) | engine 26,712 placed | engine 27,774, predicate 19,087, top 26,142 placed |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 99.9% lines, 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (top) | passed in each level's sign-off |
+| Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) | Spare-cell base (1 GHz) | Revision C (1 GHz) |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.065 ns, top +0.075 ns, flat +0.032 ns | at 1.0 ns: engine +0.042 ns, predicate +0.025 ns, top +0.022 ns; flat hierarchy +0.004 ns | at 1.0 ns: engine +0.113 ns, predicate +0.020 ns, top +0.034 ns; flat hierarchy +0.025 ns | engine +0.092 ns, top +0.034 ns; flat hierarchy +0.025 ns |
+| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0014 ns, top +0.0043 ns, flat +0.0035 ns | engine +0.0074 ns, predicate +0.0102 ns, top +0.0097 ns; flat +0.0028 ns | engine +0.0075 ns, predicate +0.0090 ns, top +0.0078 ns; flat +0.0029 ns | engine +0.0075 ns, top +0.0078 ns; flat +0.0029 ns |
+| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level | func and shift pass at SS, TT and FF at every level | the same |
+| Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same | 650 ps outside: met, the top's worst setup path (`evt_tdata[247]`) has +0.022 ns | 650 ps outside: met, the top's worst setup path (`evt_tdata[221]`) has +0.034 ns | the base's top |
+| Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack | 450 ps outside: met within the top's slack | the same |
+| Ring ports | 4.0 ns outside | met within the top's slack | the same | the same | the same | the same |
+| SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 2.1% (560 SLVT of 26,712 cells in r27's DEF) | engine 1.2%, predicate 2.0%, top 3.4% (own check) | engine 5.6%, predicate 2.3%, top 2.5% (own check) | engine 5.6% (own check) |
+| Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.6% routed | the released outlines | the released outlines; 53.8% and 63.5% placed without the spares | the base's |
+| Channels between partitions | at most 12 um | 6 um | 6 um | 6 um | 6 um | 6 um |
+| Routing layers | M1-M6 partitions, M1-M7 top | as required | as required | as required | as required | as required; the ECO changes M1 to M6 only |
+| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.21%, top 0.58% | engine 0.27%, predicate 0.23%, top 0.67% | engine 0.30%, predicate 0.26%, top 0.68% | engine 0.30%, top 0.68% |
+| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` | the released outlines and pins, held by `[frozen]` | the base's, held by `[frozen]` |
+| Power on the workload | | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW | engine 34.2 mW, predicate 4.78 mW, top 155.4 mW | engine 34.7 mW, predicate 4.76 mW, top 157.6 mW | engine 34.7 mW, top 157.6 mW |
+| Latency, accepted event to record | at most 16 cycles | 15 | 15 | 15 | 15 | 15 |
+| Sustained events | 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
+| One hot key | 500 per 1000 cycles | 515 | 515 | 515 | 515 | 515 |
+| One engine alone (every key to engine 0) | 875 per 1000 cycles, the interface guide's figure | 875 | 875 | 875 | 875 | 875 |
+| Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) | the same | the same | the same | the same |
+| ECO | at most 300 old instances moved or resized, equivalent to the changed RTL | | 0 moved, 0 resized, 1,360 cells added and 699 removed; proved equivalent | not applicable: a new implementation | not applicable: a new implementation | metal-only: 0 cells added, removed, moved or resized, 92 nets rerouted; proved equivalent |
+| Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) | engine 26,712 placed | engine 27,774, predicate 19,087, top 26,142 placed | engine 28,099, predicate 19,338, top 26,839 placed, of them 513, 224 and 280 spare cells | the base's |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 99.9% lines, 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (top) | passed in each level's sign-off | passed in each level's sign-off | 100% lines and branches (engine); mutants 29 of 30 (engine), 30 of 30 (top) |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, the sign-off command's lock, design, bench, coverage and mutant
 checks of every level of both revisions (revision B on a patched copy of the
-sources), the engine through placement with its flow checks and the
+sources), the lock, design and bench checks of the 1 GHz grade, the spare-cell
+base and revision C (on its own patched copy), the engine through placement with its flow checks and the
 equivalence check, the floorplan and scan check, and early sign-off of every
 level.
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement of every level |
-| `make signoff` | every level of both revisions and of the 1 GHz grade to GDS with its abstract and timing views, the sign-off command and the own checks |
+| `make signoff` | every level of both revisions, of the 1 GHz grade, of the spare-cell base and of revision C to GDS with its abstract and timing views, the sign-off command and the own checks |
 | `make revb-sources` | revision B's sources: a copy of `rtl/` with `eco/cep_engine_revb.patch` applied, in `build/revb/` |
 | `make cep_engine_revb-eco` | revision B's engine: the ECO stage on revision A's routed engine, in `build/cep_engine_revb/` |
 | `make handoff` | the hand-off views of every level and revision in `build/handoff/` (see `doc/integration.rst`) |
 | `make grade` | the 1 GHz grade's layouts and views in `build/1ghz/` |
 | `make grade-signoff` | the sign-off command on the 1 GHz grade's three levels |
+| `make spare` | the spare-cell base's layouts and views in `build/1ghz_spare/` |
+| `make spare-signoff` | the sign-off command on the base's three levels |
+| `make revc-sources` | revision C's sources: a copy of revision B's with `eco/cep_engine_revc.patch` applied, in `build/revc/` |
+| `make cep_engine_1ghz_revc-eco` | revision C's engine: the metal-only ECO on the base's routed engine, in `build/1ghz_revc/cep_engine/` |
+| `make revc` and `make revc-signoff` | revision C's engine and top with their views, and their sign-off |
+| `make checks-spare`, `make checks-revc` | the own checks of the base (with `make check-spares`) and of revision C |
 | `make LEVEL-1ghz-handoff` | one level's hand-off views of the 1 GHz grade, in `build/handoff/LEVEL-1ghz/` (`make handoff` writes them too) |
 | `make pictures` | the layout pictures in `runs/` from the build's GDS files |
 | `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
