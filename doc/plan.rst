@@ -635,7 +635,9 @@ chained, that the engine's group holds twice the mapped patch within 10 um of
 the centre of the registers it serves, and that no spare stands in the top's
 strip under the engines. The floorplan and scan check and the scan shift
 simulation run on the base as on the grade, with the spare flip-flops in the
-chains.
+chains. The floorplan check holds each partition's utilization to its
+starting target without the spare cells, which are planned on top of the
+logic (23 um2, 0.5 points, in the predicate column), and reports their share.
 
 Revision C
 ----------

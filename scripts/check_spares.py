@@ -8,6 +8,7 @@ from collections import Counter
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+os.chdir(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from check_floorplan import PLATFORM, read_def, read_lef  # noqa: E402
 
 BUILD = os.environ.get("BUILD", "build")
@@ -20,6 +21,12 @@ CLUSTER_TYPES = {"nand2": 1, "nor2": 1, "inv": 3, "buf": 1, "aoi22": 1, "oai21":
 MASTERS = {
     "nand2": "NAND2x1", "nor2": "NOR2x1", "inv": "INVx1", "buf": "BUFx2", "aoi22": "AOI22x1",
     "oai21": "OAI21x1", "ao22": "AO22x1", "xor2": "XOR2x1", "flop": "SDFHx1", "tie": "TIELOx1",
+}
+
+# input pins of each spare gate
+INPUTS = {
+    "NAND2x1": ("A", "B"), "NOR2x1": ("A", "B"), "INVx1": ("A",), "BUFx2": ("A",), "AOI22x1": ("A1", "A2", "B1", "B2"),
+    "OAI21x1": ("A1", "A2", "B"), "AO22x1": ("A1", "A2", "B1", "B2"), "XOR2x1": ("A", "B"),
 }
 
 # the engine's group: beside the registers that revision C reads and writes, and twice its mapped patch
@@ -40,6 +47,9 @@ def report(ok, text):
 
 def patch_counts():
     # count the patch's gates by type, and its flops
+    if not os.path.exists(PATCH):
+        report(False, f"{PATCH} is missing")
+        return Counter()
     with open(PATCH) as source:
         text = source.read()
     gates = re.search(r"set eco_gates \{(.*?)\n\}", text, re.S)
@@ -86,9 +96,14 @@ def check_level(level, def_path, masters, bad):
     dbu = design["dbu"]
     components = design["components"]
     if bad:
-        # drop the group's exclusive-OR gates and move the group 60 um up
-        for name in [name for name in components if name.startswith("spare_group_xor2_")]:
+        # drop the group's exclusive-OR gates and the first cluster's NAND gate, move the group 60 um up, and take
+        # one spare input off its tie
+        for name in [name for name in components if name.startswith(("spare_group_xor2_", "spare_c00_nand2_"))]:
             del components[name]
+        for net, connections in design["nets"].items():
+            if net.endswith("_low") and len(connections) > 2:
+                connections.pop()
+                break
         for name, component in components.items():
             if name.startswith("spare_group_") and component["place"]:
                 x, y, orientation = component["place"]
@@ -112,7 +127,10 @@ def check_level(level, def_path, masters, bad):
             continue
         kind = "inv" if match.group(4) else match.group(2)
         types[kind] += 1
-        master = MASTERS.get(kind, "?")
+        if kind not in MASTERS:
+            wrong.append(f"{name} (no spare type {kind})")
+            continue
+        master = MASTERS[kind]
         if kind == "flop":
             # the repairs may size a spare flop for its chain wire, because the flops stay free for the tree
             master = r"SDFHx\d"
@@ -161,10 +179,15 @@ def check_level(level, def_path, masters, bad):
             scan = nets_of.get((name, "SI"))
             if scan is None or scan.endswith("_low"):
                 loose.append(f"{name} is in no chain")
+            enable = nets_of.get((name, "SE"))
+            if enable is None or enable.endswith("_low"):
+                loose.append(f"{name} has no scan enable")
             continue
-        for pin in ("A", "B", "A1", "A2", "B1", "B2"):
+        for pin in INPUTS.get(master.split("_")[0], ()):
             net = nets_of.get((name, pin))
-            if net is not None and not net.endswith("_low") and not name.endswith("_q"):
+            if net is None:
+                loose.append(f"{name}/{pin} is on no net")
+            elif not net.endswith("_low") and not name.endswith("_q"):
                 loose.append(f"{name}/{pin} is on {net}")
         if nets_of.get((name, "Y")) is not None:
             loose.append(f"{name}/Y drives {nets_of[(name, 'Y')]}")
@@ -177,6 +200,9 @@ def check_level(level, def_path, masters, bad):
         counts = Counter()
         for name in group:
             match = re.match(r"spare_group_([a-z0-9]+)_\d+(_q)?$", name)
+            if not match:
+                report(False, f"group cell {name} has no type in its name")
+                continue
             counts["inv" if match.group(2) else match.group(1)] += 1
         needed = patch_counts()
         lacking = [f"{kind} {counts[kind]} of {FIXES * count}" for kind, count in sorted(needed.items())
