@@ -868,3 +868,53 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,154
      - 26,839
+   * - `r35 <r35_clean_spare_revc.rst>`_
+     - ``cep_engine_1ghz-spare``
+     - clean checkout: SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.007
+     - 1
+     - 0
+     - 10,207
+     - 28,099
+   * - `r35 <r35_clean_spare_revc.rst>`_
+     - ``cep_predicate_1ghz-spare``
+     - clean checkout: SIGNOFF PASS
+     - +0.020
+     - 0
+     - +0.009
+     - 2,229
+     - 0
+     - 2,928
+     - 19,338
+   * - `r35 <r35_clean_spare_revc.rst>`_
+     - ``cep_top_1ghz-spare``
+     - clean checkout: SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.008
+     - 4
+     - 0
+     - 83,154
+     - 26,839
+   * - `r35 <r35_clean_spare_revc.rst>`_
+     - ``cep_engine_1ghz-revc``
+     - clean checkout: SIGNOFF PASS
+     - +0.092
+     - 0
+     - +0.007
+     - 2
+     - 0
+     - 10,207
+     - 28,099
+   * - `r35 <r35_clean_spare_revc.rst>`_
+     - ``cep_top_1ghz-revc``
+     - clean checkout: SIGNOFF PASS
+     - +0.034
+     - 0
+     - +0.008
+     - 4
+     - 0
+     - 83,154
+     - 26,839

@@ -13,7 +13,7 @@ engine partition `cep_engine`, each with four `fakeram_256x128` macros.
 The pictures in `runs/` show M1 to M9 and their vias, drawn by `make
 pictures`: the released levels' from the clean build of run r31 (commit
 b419a34), and the spare-cell base's and revision C's from the working build of
-runs r33 and r34 (commit 4d6441f).
+runs r33 and r34 (commit 4d6441f), whose layouts run r35 rebuilt byte for byte.
 
 ## Status
 
@@ -64,14 +64,18 @@ offset 0x34, built as a metal-only ECO that connects spare cells of the routed
 base engine and changes only wires and vias on M1 to M6
 (`cep_engine_1ghz-revc`, and `cep_top_1ghz-revc`, the base's top unchanged
 with revision C's engine inside). Revision C is metal-only against the
-spare-cell base alone, not against release 1.1's 1 GHz grade. On the working
-build at commit 4d6441f (runs r32 to r34), all five configurations gave SIGNOFF PASS, and the ECO added,
-removed, moved and resized no cell, rerouted 92 nets and was proved equivalent
-to the patched RTL. The own checks passed on both (four-state reset, scan
-shift with the spare flops in the chains, flat timing at 1.0 ns, SLVT share,
-IR split, floorplan and scan targets, cap pins and the spare check). One clean
-`make signoff` of all thirteen configurations and `signoff run --release` on
-each have not passed yet, so release 1.2 stays in `signoff/pending`.
+spare-cell base alone, not against release 1.1's 1 GHz grade. From a clean
+checkout of commit 0d4bbbb (run r35), all five configurations gave SIGNOFF
+PASS, their layouts came out byte for byte as the working build's of runs r33
+and r34, and release 1.1's fifteen layout files byte for byte as run r31
+recorded them. The ECO added, removed, moved and resized no cell, rerouted 92
+nets and was proved equivalent to the patched RTL. The own checks passed on
+both in the same clone (four-state reset, scan shift with the spare flops in
+the chains, flat timing at 1.0 ns, SLVT share, IR split, floorplan and scan
+targets, cap pins and the spare check), and their hand-off views were written.
+One `make signoff` of all thirteen configurations in one go and `signoff run
+--release` on each have not run, so release 1.2 is not made and stays in
+`signoff/pending`.
 
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
@@ -90,8 +94,8 @@ Open, listed in `signoff/pending`:
   its predicate column 2,518; both route with no marker (runs r30 and r31 at
   commits f622613 and b419a34).
 - The spare-cell base's top ends its global route 4 tracks over after repair,
-  on 4 edges, and its predicate column 2,229; both route with no marker (run
-  r33 at commit 4d6441f).
+  on 4 edges, and its predicate column 2,229; both route with no marker (runs
+  r33 and r35 at commits 4d6441f and 0d4bbbb).
 - The locked bench reaches `DROP_PEAK` only through the ring stop's
   synchronizer, so its earliest read after a core reset reaches engine 0 28
   core cycles after the engine's reset ends, not in the first cycle (run r32).
@@ -134,9 +138,9 @@ sign-offs. The 1 GHz column comes from run r31, the sign-off of both grades
 from a clean checkout of commit b419a34, and its own checks (run r30, from
 commit f622613, gave the same figures). Its
 limits are the grade's: 1.0 ns, 650 ps of ingress and 450 ps of match output
-outside. The spare-cell base's and revision C's columns come from runs r33
-and r34 on the working build at commit 4d6441f, with the base's flat timing
-and own checks from the same build; no clean checkout has built them yet.
+outside. The spare-cell base's and revision C's columns come from run r35,
+their sign-off and own checks from a clean checkout of commit 0d4bbbb, whose
+figures equal those of runs r33 and r34 on the working build.
 
 | Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) | Spare-cell base (1 GHz) | Revision C (1 GHz) |
 |---|---|---|---|---|---|---|
