@@ -75,6 +75,22 @@ floorplan and scan targets, cap pins and the spare check.After the tops' sign-of
 2.5%) and the IR split (0.296% and 0.683%, 0.979% against 3%) passed for both
 (``make check-targets-spare check-targets-revc``).
 
+Release runs
+------------
+
+``signoff run --release`` (each with its own ``--out``) then passed on the
+three new partitions in the clean clone, with the record check comparing every
+figure against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS cep_predicate_1ghz-spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cep_engine_1ghz-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cep_engine_1ghz-revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The two new tops were not given release runs, because each takes about an hour
+and would not have ended within the session.
+
 What was not run
 ----------------
 
@@ -83,5 +99,5 @@ The hand-off views of the five new entries were written in the clone
 with their ``SHA256SUMS``. ``make signoff`` did not run as one command to its
 end, so the released configurations were not signed off again in this clone
 (four of them were, by the stopped run) and their hand-off folders were not
-written again, and ``signoff run --release`` ran on no configuration. Release
-1.2 is therefore not made.
+written again, and ``signoff run --release`` ran on the three new partitions
+only. Release 1.2 is therefore not made.

@@ -73,9 +73,10 @@ nets and was proved equivalent to the patched RTL. The own checks passed on
 both in the same clone (four-state reset, scan shift with the spare flops in
 the chains, flat timing at 1.0 ns, SLVT share, IR split, floorplan and scan
 targets, cap pins and the spare check), and their hand-off views were written.
+`signoff run --release` passed on the three new partitions in the same clone.
 One `make signoff` of all thirteen configurations in one go and `signoff run
---release` on each have not run, so release 1.2 is not made and stays in
-`signoff/pending`.
+--release` on every configuration have not run, so release 1.2 is not made and
+stays in `signoff/pending`.
 
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
