@@ -275,7 +275,7 @@ changed, and the test or run that covers it. Bench runs are named by their
        drive a register's data take the spare nearest it.
      - ``make check-spares`` (group within 10 um of its registers, twice the
        mapped patch by type), and the ECO's sign-off at 1.0 ns
-       (``cep_engine_1ghz-revc``), runs r34 and r35
+       (``cep_engine_1ghz-revc``), runs r34, r35 and r36
    * - M2
      - The cluster's two-input multiplexer does not exist in the kit, whose
        AO, OA, SIMPLE, INVBUF and SEQ libraries hold AO22, AOI22, XOR2 and MAJ
@@ -284,8 +284,8 @@ changed, and the test or run that covers it. Bench runs are named by their
      - Each cluster holds an AO22 and an inverter for its select, as the scan
        stage builds its own multiplexer. Revision C's load or hold uses AO22
        cells with a true and an inverted select.
-     - ``make check-spares`` (the mix of every cluster by type), runs r33 and
-       r35
+     - ``make check-spares`` (the mix of every cluster by type), runs r33,
+       r35 and r36
    * - M3
      - Revision C is metal-only only against a base that no release holds.
        Every base layer of the re-placed levels differs from release 1.1's
@@ -300,4 +300,5 @@ changed, and the test or run that covers it. Bench runs are named by their
        names, and the plan and the integration notes state that revision C
        is metal-only against the spare-cell base alone.
      - the byte-for-byte comparison of release 1.1's layouts from a clean
-       checkout, run r35 (the release runs of release 1.2 have not run)
+       checkout, runs r35 and r36 (release 1.2's clean run, in which every
+       configuration of release 1.1 and of the base passed the release bars)

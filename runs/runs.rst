@@ -918,3 +918,133 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,154
      - 26,839
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_engine``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.061
+     - 0
+     - +0.003
+     - 2
+     - 0
+     - 9,986
+     - 26,051
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_predicate``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.049
+     - 0
+     - +0.007
+     - 4,651
+     - 0
+     - 2,835
+     - 19,127
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_top``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_engine``, revision B
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.065
+     - 0
+     - +0.001
+     - 211
+     - 0
+     - 10,049
+     - 26,712
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_top``, revision B
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_engine_1ghz``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.042
+     - 0
+     - +0.007
+     - 2
+     - 0
+     - 10,103
+     - 27,774
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_predicate_1ghz``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.025
+     - 0
+     - +0.010
+     - 2,518
+     - 0
+     - 2,849
+     - 19,087
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_top_1ghz``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.022
+     - 0
+     - +0.010
+     - 9
+     - 0
+     - 82,974
+     - 26,142
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_engine_1ghz-spare``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.113
+     - 0
+     - +0.007
+     - 1
+     - 0
+     - 10,207
+     - 28,099
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_predicate_1ghz-spare``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.020
+     - 0
+     - +0.009
+     - 2,229
+     - 0
+     - 2,928
+     - 19,338
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_top_1ghz-spare``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.034
+     - 0
+     - +0.008
+     - 4
+     - 0
+     - 83,154
+     - 26,839
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_engine_1ghz-revc``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.092
+     - 0
+     - +0.007
+     - 2
+     - 0
+     - 10,207
+     - 28,099
+   * - `r36 <r36_release_1_2.rst>`_
+     - ``cep_top_1ghz-revc``
+     - release 1.2, clean make signoff with the release bars: PASS
+     - +0.034
+     - 0
+     - +0.008
+     - 4
+     - 0
+     - 83,154
+     - 26,839

@@ -13,7 +13,8 @@ engine partition `cep_engine`, each with four `fakeram_256x128` macros.
 The pictures in `runs/` show M1 to M9 and their vias, drawn by `make
 pictures`: the released levels' from the clean build of run r31 (commit
 b419a34), and the spare-cell base's and revision C's from the working build of
-runs r33 and r34 (commit 4d6441f), whose layouts run r35 rebuilt byte for byte.
+runs r33 and r34 (commit 4d6441f), whose layouts runs r35 and r36 rebuilt
+byte for byte.
 
 ## Status
 
@@ -55,28 +56,29 @@ of release 1.0.1, unchanged, and the 1 GHz grade of revision B. Release 1.1
 is commit 7f361e4, which records it. `tb/pending` does not exist, so the bench
 has no open item.
 
-Release 1.2 is under way and not made yet. It adds the spare-cell base of the
-1 GHz grade (plan section "Spare-cell base"), the grade laid out again with
-1% to 2% spare cells at every level, under its own names `cep_engine_1ghz-spare`,
+Release 1.2 adds the spare-cell base of the 1 GHz grade (plan section
+"Spare-cell base"), the grade laid out again with 1% to 2% spare cells at
+every level, under its own names `cep_engine_1ghz-spare`,
 `cep_predicate_1ghz-spare` and `cep_top_1ghz-spare`, and revision C on it
 (plan section "Revision C"): the read-only register `DROP_PEAK` at engine
 offset 0x34, built as a metal-only ECO that connects spare cells of the routed
 base engine and changes only wires and vias on M1 to M6
 (`cep_engine_1ghz-revc`, and `cep_top_1ghz-revc`, the base's top unchanged
 with revision C's engine inside). Revision C is metal-only against the
-spare-cell base alone, not against release 1.1's 1 GHz grade. From a clean
-checkout of commit 0d4bbbb (run r35), all five configurations gave SIGNOFF
-PASS, their layouts came out byte for byte as the working build's of runs r33
-and r34, and release 1.1's fifteen layout files byte for byte as run r31
+spare-cell base alone, not against release 1.1's 1 GHz grade. One `make
+signoff` from a clean checkout of commit ed9eb46 (run r36), with the release
+bars applied in every sign-off (`SIGNOFF_FLAGS=--release`), built every layout
+from the RTL and gave SIGNOFF PASS on all thirteen configurations: the eight
+of release 1.1 and the five new ones. Every figure equals the committed
+`runs/signoff.csv`, release 1.1's fifteen layout files came out byte for byte
+as run r31 recorded them, and the base's and revision C's eleven as run r35
 recorded them. The ECO added, removed, moved and resized no cell, rerouted 92
-nets and was proved equivalent to the patched RTL. The own checks passed on
-both in the same clone (four-state reset, scan shift with the spare flops in
-the chains, flat timing at 1.0 ns, SLVT share, IR split, floorplan and scan
-targets, cap pins and the spare check), and their hand-off views were written.
-`signoff run --release` passed on the three new partitions in the same clone.
-One `make signoff` of all thirteen configurations in one go and `signoff run
---release` on every configuration have not run, so release 1.2 is not made and
-stays in `signoff/pending`.
+nets and was proved equivalent to the patched RTL. Every own check passed in
+the same run (four-state reset, scan shift with the spare flops in the chains,
+flat timing of the hierarchy, cap pins, SLVT share, IR split, floorplan and
+scan targets, the spare check), each failed on its bad input, and the
+hand-off views of all thirteen entries were written. Release 1.2 is the
+commit that records run r36; its layouts are those of commit ed9eb46.
 
 Revision B's RTL and bench cases are a patch on revision A (run r23). Its
 engine is an ECO on revision A's routed engine that moved and resized no old
@@ -96,12 +98,12 @@ Open, listed in `signoff/pending`:
   commits f622613 and b419a34).
 - The spare-cell base's top ends its global route 4 tracks over after repair,
   on 4 edges, and its predicate column 2,229; both route with no marker (runs
-  r33 and r35 at commits 4d6441f and 0d4bbbb).
+  r33, r35 and r36 at commits 4d6441f, 0d4bbbb and ed9eb46).
 - The locked bench reaches `DROP_PEAK` only through the ring stop's
   synchronizer, so its earliest read after a core reset reaches engine 0 28
   core cycles after the engine's reset ends, not in the first cycle (run r32).
-  After a ring reset the read arrives in the first cycle.
-- Release 1.2 is not made (above).
+  After a ring reset the read arrives in the first cycle. This bench case is
+  a listed miss of release 1.2.
 
 The predicate column's global route also ends 4,651 tracks over the router's
 reduced capacity, on edges with free tracks, and routes clean (run r25 at
@@ -141,7 +143,10 @@ commit f622613, gave the same figures). Its
 limits are the grade's: 1.0 ns, 650 ps of ingress and 450 ps of match output
 outside. The spare-cell base's and revision C's columns come from run r35,
 their sign-off and own checks from a clean checkout of commit 0d4bbbb, whose
-figures equal those of runs r33 and r34 on the working build.
+figures equal those of runs r33 and r34 on the working build. Run r36, the
+release run of all thirteen configurations from a clean checkout of commit
+ed9eb46, gave every figure of every column again (its record check compared
+each with `runs/signoff.csv`).
 
 | Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) | Spare-cell base (1 GHz) | Revision C (1 GHz) |
 |---|---|---|---|---|---|---|
@@ -193,6 +198,7 @@ level.
 | `make revc` and `make revc-signoff` | revision C's engine and top with their views, and their sign-off |
 | `make checks-spare`, `make checks-revc` | the own checks of the base (with `make check-spares`) and of revision C |
 | `make LEVEL-1ghz-handoff` | one level's hand-off views of the 1 GHz grade, in `build/handoff/LEVEL-1ghz/` (`make handoff` writes them too) |
+| `make signoff SIGNOFF_FLAGS=--release` | the same, with the release bars in every sign-off (release 1.2's run, r36) |
 | `make pictures` | the layout pictures in `runs/` from the build's GDS files |
 | `make checks` | the own checks: four-state reset, scan shift, threshold share and IR split |
 | `make check-bad-inputs` | each own check once on a bad input, which it must fail |
