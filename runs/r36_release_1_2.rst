@@ -138,3 +138,9 @@ release bars were applied in the clean run's own sign-offs, not in a second
 round of runs after it. ``make pictures`` did not run on this build; the
 pictures in ``runs/`` come from runs r31, r33 and r34, whose layouts this run
 rebuilt byte for byte.
+
+CI
+--
+
+CI (``.ci/run``, with an empty home folder) passed on a fresh clone of commit
+6d2a407, which adds this record: ``ci: 5 passed, 0 failed``.
