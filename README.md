@@ -90,18 +90,20 @@ Open, listed in `signoff/pending`:
 
 - The top's global route ends 13 tracks over the router's reduced capacity
   after repair, on edges that all have free tracks, and detailed routing
-  closes with no marker (run r25 at commit 9aa8331; runs r27 and r28 rebuilt
-  the same layout byte for byte).
+  closes with no marker (run r25 at commit 9aa8331; runs r27, r28, r31 and r36
+  rebuilt the same layout byte for byte).
 - The 1 GHz grade's top ends its global route 9 tracks over the router's
   reduced capacity after repair, on 9 edges with no edge short of tracks, and
   its predicate column 2,518; both route with no marker (runs r30 and r31 at
-  commits f622613 and b419a34).
+  commits f622613 and b419a34; run r36 at commit ed9eb46 rebuilt both byte
+  for byte).
 - The spare-cell base's top ends its global route 4 tracks over after repair,
   on 4 edges, and its predicate column 2,229; both route with no marker (runs
   r33, r35 and r36 at commits 4d6441f, 0d4bbbb and ed9eb46).
 - The locked bench reaches `DROP_PEAK` only through the ring stop's
   synchronizer, so its earliest read after a core reset reaches engine 0 28
-  core cycles after the engine's reset ends, not in the first cycle (run r32).
+  core cycles after the engine's reset ends, not in the first cycle (run r32
+  at commit 7f045bd; the bench of run r36 at commit ed9eb46 is the same).
   After a ring reset the read arrives in the first cycle. This bench case is
   a listed miss of release 1.2.
 
