@@ -58,20 +58,34 @@
        logic        moves;
        logic [15:1] next_states;
        logic [15:1] own_state;
-@@ -106,9 +110,11 @@
+@@ -106,9 +110,13 @@
        live = stored_live[r] && key_match;
  
        // find the next states
 -      moves = s_transition_any[state[r]];
 -      next_states = transition[state[r]][15:1] & s_enabled[15:1];
-+      // A run whose count has reached a nonzero cap makes no repeat, and one left without an arrival is kept.
++      // A run whose count has reached a nonzero cap makes no repeat. Its arrival in state 0 still ends it,
++      // and one left without any arrival is kept.
 +      capped = cap_active && runs[r][27:20] >= cap;
        own_state = 15'd1 << (state[r] - 4'd1);
 +      next_states = transition[state[r]][15:1] & s_enabled[15:1] & ~(capped ? own_state : 15'd0);
-+      moves = capped ? |next_states : s_transition_any[state[r]];
++      moves = capped ? |next_states || (transition[state[r]][0] && s_transition_any[0])
++                     : s_transition_any[state[r]];
  
        arrival[r] = (live && moves) ? next_states : 15'd0;
        candidate[r] = arrival[r] | ((live && !moves) ? own_state : 15'd0);
+--- a/rtl/cep_engine_fetch.sv
++++ b/rtl/cep_engine_fetch.sv
+@@ -98,7 +98,8 @@
+     enabled = '0;
+     for (int p = 0; p < 16; p++)
+       enabled = enabled | (a2_vector[p] ? predicate_states[p] : 16'd0);
+-    transition_any[0] = 1'b0;
++    // No live run is in state 0, so bit 0 carries whether the event enables state 0, which ends a run at its cap.
++    transition_any[0] = enabled[0];
+     for (int s = 1; s < 16; s++)
+       transition_any[s] = |(transition[s] & enabled);
+   end
 --- a/rtl/cep_engine_registers.sv
 +++ b/rtl/cep_engine_registers.sv
 @@ -16,6 +16,7 @@

@@ -1249,7 +1249,7 @@ def control_access(line):
     return word >> 152 == RING and 2 <= address >> 8 <= 6 and address & 0xFF == 0x21
 
 
-def revision_b_case(name, seed, phases, allow_control=False):
+def revision_b_case(name, seed, phases, allow_control=False, drop_peak=False):
     """Build a revision-A case on revision B's model, and hold it to the revision-A case line by line.
 
     With the cap at zero both revisions give the same records. Where a case writes CONTROL with bits 31:24
@@ -1257,7 +1257,7 @@ def revision_b_case(name, seed, phases, allow_control=False):
     """
     base = Case(name, seed)
     phases(base)
-    case = Case("revb_" + name, seed, repeat_cap=True)
+    case = Case("revb_" + name, seed, repeat_cap=True, drop_peak=drop_peak)
     phases(case)
     assert len(case.lines) == len(base.lines)
     for line, base_line in zip(case.lines, base.lines):
@@ -1394,9 +1394,19 @@ def fork_without_control(case, key, time):
 
 
 def revb_hot_key():
-    case = revision_b_case("hot_key", 12, hot_key_phases)
-    cap_phases(case)
-    case.write()
+    """The hot key, the cap's phases and its returns to state 0, for revisions B and C.
+
+    Revision C's runs take this file too, so it is built again on revision C's model, which must give the same
+    lines.
+    """
+    cases = []
+    for drop_peak in (False, True):
+        case = revision_b_case("hot_key", 12, hot_key_phases, drop_peak=drop_peak)
+        cap_phases(case)
+        cap_exit_phases(case)
+        cases.append(case)
+    assert cases[0].lines == cases[1].lines
+    cases[0].write()
 
 
 def revb_core_reset():
@@ -1409,6 +1419,74 @@ def revb_registers():
     case = revision_b_case("registers", 21, registers_phases, allow_control=True)
     case.write()
 
+
+
+# revisions B and C: a run at its cap ends on an arrival in state 0
+
+def cap_exit_tables(case, cap):
+    """The interface guide's capped return to state 0: unit p is true on bit p of attribute 0.
+
+    Unit 0 starts a run in state 1, unit 1 enables state 0, unit 2 state 2, which accepts, and unit 3 states 0
+    and 1. State 1 repeats, returns to state 0 and moves on to state 2.
+    """
+    case.tables(ps={0: [1], 1: [0], 2: [2], 3: [0, 1]}, transitions={0: [1], 1: [0, 1, 2]}, accept=[2],
+                window=32767)
+    case.ring_write(ALL + 0x21, control(32767, cap))
+
+
+def cap_exit_directed(case, time):
+    """Three events take a run in state 1 to count 2, then one enables state 0, then one state 2.
+
+    With cap 2 the run is at its cap. Where the fourth event enables states 0 and 1, the capped run ends and a
+    new run starts in state 1, so the record of the fifth carries the new run's start. Where it enables state 0
+    alone, the run ends and the fifth event gives no record. Each sequence runs in every engine, with events
+    back to back (the merge bypass) and apart, and then with cap 0, where the fourth event's repeat is made.
+    """
+    for cap in (2, 0):
+        cap_exit_tables(case, cap)
+        case.sync()
+        for gap in (0, 4):
+            for exit_bit in (3, 1):
+                for engine in range(4):
+                    case.next_salt += 1
+                    key = key_in(engine, (case.next_salt * 37) % 512, case.next_salt)
+                    for bit in (0, 0, 0, exit_bit, 2):
+                        time += 1
+                        case.event(key, time, attribute_bits([bit]), gap=gap)
+        case.finish_phase()
+    return time
+
+
+def cap_exit_random(case, time, rounds=4, events=250):
+    """Mixed traffic on random small tables in which runs repeat, return to state 0 and move on, at caps 1 to 3."""
+    generator = case.random
+    keys = [key_in(e, generator.randrange(512), 3000 + 4 * e + n) for e in range(4) for n in range(3)]
+    for _ in range(rounds):
+        ps = {p: generator.sample(range(0, 5), generator.randrange(1, 3)) for p in range(4)}
+        transitions = {0: generator.sample(range(1, 5), 2)}
+        for s in range(1, 5):
+            targets = {s} if generator.random() < 0.8 else set()
+            targets |= {0} if generator.random() < 0.6 else set()
+            targets |= set(generator.sample(range(1, 5), generator.randrange(0, 2)))
+            transitions[s] = sorted(targets)
+        accept = generator.sample(range(1, 5), 2)
+        case.tables(ps=ps, transitions=transitions, accept=accept, window=32767)
+        for e in range(4):
+            case.ring_write(0x221 + 0x100 * e, control(32767, generator.randrange(1, 4)))
+        case.sync()
+        for _ in range(events):
+            time += generator.choice([0, 1, 1, 2])
+            bits = [p for p in range(4) if generator.random() < 0.35]
+            case.event(generator.choice(keys), time, attribute_bits(bits), gap=generator.choice([0, 0, 1, 3]))
+        case.finish_phase()
+    return time
+
+
+def cap_exit_phases(case):
+    """Directed and random phases of capped runs that return to state 0."""
+    bit_units(case, 4)
+    time = cap_exit_directed(case, max(40000, case.last_time + 1))
+    cap_exit_random(case, time)
 
 # revision C: revision-A cases on revision C's model, then phases of DROP_PEAK
 

@@ -338,6 +338,19 @@ class CapTest(unittest.TestCase):
         self.assertEqual(summary(self.event(30, 40, [0, 1])), [(1, 40, 0), (2, 10, 0)])
         self.assertEqual(self.stored(30), [(2, 10, 0), (1, 40, 0)])
 
+    def test_capped_run_returns_to_state_zero(self):
+        # an arrival in state 0 ends a run at its cap, with or without its repeat in the enabled set
+        for exit_states, expected in (([0, 1], [(2, 13, 0)]), ([0], [])):
+            block = self.new_block()
+            configure(block, ps={0: [1], 1: [0], 2: [2], 3: exit_states}, transitions={0: [1], 1: [0, 1, 2]},
+                      accept=[2], window=32767)
+            block.write(ALL + 0x21, (2 << 24) | 32767)
+            for time in (10, 11, 12):
+                block.event(41, time, attrs(1))
+            self.assertEqual(block.engines[slot_hash(41)[0]].stacks[slot_hash(41)[1]].runs[0].count, 2)
+            block.event(41, 13, attrs(1 << 3))
+            self.assertEqual(summary(block.event(41, 14, attrs(1 << 2))), expected)
+
     def test_lowered_cap(self):
         # a cap lowered below a run's count stops the run at its next event
         found = self.hot_key_counts(self.block, 0, 11)
