@@ -585,7 +585,7 @@ set changed_cells {}
 foreach name [concat $moved $resized] {
   dict set changed_cells $name 1
 }
-set rerouted 0
+set route_names {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -599,30 +599,21 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    lappend route_names $name
   }
 }
-puts "eco: [llength $moved] old cells moved, [llength $resized] resized, $rerouted nets to route again"
+set rerouted [llength $route_names]
+set removed_nets {}
+foreach name [dict keys $before_nets] {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend removed_nets $name
+  }
+}
+puts "eco: [llength $moved] old cells moved, [llength $resized] resized, $rerouted nets to route again,\
+  [llength $removed_nets] nets removed"
 foreach name [lrange [concat $moved $resized] 0 19] {
   puts "eco: changed old cell $name"
 }
-
-# route the changed nets
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
-
-# antennas on the new routes
-if {[check_antennas] > 0} {
-  repair_antennas
-  detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-    -droute_end_iter 64 -verbose 1
-  check_antennas
-}
-
-# fill every gap again, as the final stage does
-filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
 
 # count what the ECO changed
 set added_cells 0
@@ -639,26 +630,19 @@ dict for {name entry} $before_cells {
 }
 puts "summary eco added $added_cells removed $removed_cells moved [llength $moved] resized [llength $resized] rerouted $rerouted"
 
-# save before extraction, which drops the router's patches
-save_stage 9_final
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/9_final.v
-
-# write the chain lengths with the sum of the DEF that they belong to, for the scan shift check
-set report [open $build/eco_scan.rpt w]
-puts $report [join $chain_lines \n]
-puts $report "scan: layout 9_final.def sha256 [lindex [exec sha256sum $build/9_final.def] 0]"
-close $report
-
-# extracted wires at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_final.spef
-foreach name $corners {
-  read_spef {*}[corner_option $name] $build/9_final.spef
-}
-set stage_label eco
-source flow/report.tcl
-report_clock_skew -digits 3
-foreach name $corners {
-  report_checks -path_delay max -format slack_only -digits 3 {*}[corner_option $name]
-  report_checks -path_delay min -format slack_only -digits 3 {*}[corner_option $name]
-}
+# hand the nets to route, the removed nets, the new flops and the chains to the routing and final sessions
+# The routing session routes the listed nets around every other wire, which stays as the start database has it.
+set file [open $build/eco_nets.txt w]
+puts $file [join [lsort $route_names] \n]
+close $file
+set file [open $build/eco_removed_nets.txt w]
+puts $file [join [lsort $removed_nets] \n]
+close $file
+set file [open $build/eco_new_flops.txt w]
+puts $file [join [lsort [lmap entry $new_flops {[lindex $entry 0] getName}]] \n]
+close $file
+set file [open $build/eco_chains.txt w]
+puts $file [join $chain_lines \n]
+close $file
+write_def $build/8_patch.def
+puts "saved $build/8_patch.def"

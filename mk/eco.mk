@@ -18,13 +18,19 @@ $(ECO)/eco_patch.tcl: $(ECO)/eco_patch.sha
 	  2>&1 | tee $(ECO)/eco_cones.log
 cep_engine_revb-patch: $(ECO)/eco_patch.tcl
 
-# the patch placed and routed on a copy of the routed database, then filled, extracted and reported
+# the patch placed on a copy of the routed database, its nets routed around every other wire and spliced back into
+# the patched layout, which is then filled, extracted and reported
 $(ECO)/9_final.sha: FORCE | $(ECO)/eco_patch.tcl
-	$(call stamp,$(ECO_START) $(ECO)/eco_patch.tcl flow/functional_eco.tcl $(FLOW_COMMON) flow/cep_engine.tcl sdc/cep_engine.sdc)
+	$(call stamp,$(ECO_START) $(ECO)/eco_patch.tcl flow/functional_eco.tcl flow/eco_route.tcl flow/splice_routes.py \
+	  flow/functional_eco_final.tcl $(FLOW_COMMON) flow/cep_engine.tcl sdc/cep_engine.sdc)
 $(ECO)/9_final.odb: $(ECO)/9_final.sha
 	@echo "functional ECO of cep_engine, revision B"
 	ECO_START=$(ECO_START) ECO_PATCH=$(ECO)/eco_patch.tcl CORNERS="slow fast" \
 	  $(call PNR,$(ECO),cep_engine,flow/functional_eco.tcl,$(ECO)/eco.log)
+	ECO_YIELD=pins $(call PNR,$(ECO),cep_engine,flow/eco_route.tcl,$(ECO)/8_route.log)
+	$(PIN) python3 flow/splice_routes.py $(ECO)/8_patch.def $(ECO)/8_scratch.def $(ECO)/eco_routed.txt $(ECO)/8_eco.def \
+	  $(ECO)/eco_changed_nets.txt
+	CORNERS="slow fast" $(call PNR,$(ECO),cep_engine,flow/functional_eco_final.tcl,$(ECO)/9_final.log)
 cep_engine_revb-eco: $(ECO)/9_final.odb
 
 # GDS, with the same merge as revision A
@@ -94,7 +100,7 @@ check-flat: check-flat-revb
 # sign-off of revision B in make signoff
 # The ECO's engine follows revision A's engine sign-off, and revision B's top needs the engines and the predicate
 # column signed off, not revision A's top, so with make -j the two tops are signed off side by side.
-cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log | cep_engine-signoff
+cep_engine_revb-signoff: $(ECO)/9_final.gds $(ECO)/cep_engine.lef $(ECO)/equiv.log check-revb-except | cep_engine-signoff
 	signoff run signoff/cep_engine_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 cep_top_revb-signoff: $(BUILD)/cep_top/9_final.odb $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS) check-cap-pins cep_engine_revb-signoff cep_predicate-signoff
 	signoff run signoff/cep_top_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -106,3 +112,18 @@ all: $(ECO)/9_final.gds $(ECO_VIEWS) $(TOP_REVB)/9_final.gds $(TOP_REVB_VIEWS)
 check-cap-pins-bad: $(BUILD)/cep_top/9_final.odb
 	$(call expect_failure,python3 scripts/check_cap_pins.py $(BUILD)/cep_top/9_final.def,cap_pins,cap-pins: FAIL)
 check-bad-inputs: check-cap-pins-bad
+
+# revision B's sign-off excepts from its frozen layers only the nets that the ECO routed anew or took out, and from
+# its frozen clock tree only the cap flops, which scripts/eco_except.py writes from the ECO's lists (make
+# revb-except) and checks before sign-off
+REVB_EXCEPT := signoff/cep_engine_revb.except.toml
+REVB_EXCEPT_ARGS = $(ECO)/eco_changed_nets.txt $(ECO)/eco_removed_nets.txt --sinks $(ECO)/eco_new_flops.txt \
+  "Nets that revision B's ECO routes anew or takes out, and the cap flops on the control gate's clock"
+.PHONY: revb-except check-revb-except check-revb-except-bad
+revb-except: $(ECO)/9_final.odb
+	python3 scripts/eco_except.py $(REVB_EXCEPT_ARGS) --out $(REVB_EXCEPT)
+check-revb-except: $(ECO)/9_final.odb
+	python3 scripts/eco_except.py $(REVB_EXCEPT_ARGS) --check $(REVB_EXCEPT)
+check-revb-except-bad: $(ECO)/9_final.odb
+	$(call expect_failure,python3 scripts/eco_except.py $(REVB_EXCEPT_ARGS) --check $(REVB_EXCEPT),revb_except,eco-except: FAIL)
+check-bad-inputs: check-revb-except-bad

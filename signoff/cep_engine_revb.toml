@@ -1,5 +1,5 @@
 # Engine partition sign-off, revision B
-include = "signoff/cep_engine.limits.toml"
+include = ["signoff/cep_engine.limits.toml", "signoff/cep_engine_revb.except.toml"]
 name = "cep_engine-revb"
 design = "designs/cep_engine_revb.json"
 
@@ -12,22 +12,15 @@ gds = "build/cep_engine_revb/9_final.gds"
 
 # The ECO starts from revision A's routed engine, whose pins, outline, clock tree and supply grid stay as they are.
 # The cap's eight flops are new sinks of the control register's gated clock. The grid's rails and straps lie on M1,
-# M2, M5 and M6, with via stacks through M3 and M4; [frozen] layers counts every wire on a layer, so the signal nets
-# that the ECO reroutes are excepted by name: the synthesis and repair nets (_*_, net*), the ECO's own (eco_net_*),
-# the configuration ports' nets (cfg_*), and six leaf and trunk nets of the gated clocks _06927_ and _06928_, which
-# the incremental routing gave new vias while their cells, places and sinks stayed (clock_tree). Only VDD and VSS
-# are then held on the six layers.
+# M2, M5 and M6, with via stacks through M3 and M4; [frozen] layers counts every wire on a layer, so the nets that the
+# ECO routes anew or takes out, and the cap flops as new sinks of the clock tree, are excepted by name in
+# signoff/cep_engine_revb.except.toml, which make writes from the ECO's own lists and checks before sign-off. The
+# only clock net among them is the control gate's output.
 [frozen]
 start = "build/cep_engine/9_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
-except = [
-  "u_registers.u_control.value*",
-  "_*_", "net*", "eco_net_*", "cfg_*",
-  "clknet_2_0__f__06927_", "clknet_2_0__f__06928_", "clknet_leaf_1__06928_", "clknet_leaf_8__06927_",
-  "clknet_leaf_11__06927_", "clknet_leaf_28__06927_",
-]
-reason = "the repeat cap adds eight flops to the leaf of the control register's clock gate, and the ECO reroutes signal nets and six clock nets on the supply's layers"
+reason = "the repeat cap adds eight flops to the leaf of the control register's clock gate, and the ECO routes its changed nets, and signal nets beside them that gave way, on the supply's layers"
 
 # At most 300 existing instances of the partition may be moved or resized by the ECO.
 [[goal]]
