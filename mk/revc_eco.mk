@@ -25,15 +25,15 @@ cep_engine_1ghz_revc-synth: $(REVC_ENGINE)/1_synth.v
 # the spares connected on a copy of the routed base, the changed nets routed around every other wire, and the
 # routes spliced back into the patched layout
 $(REVC_ENGINE)/eco.sha: FORCE | $(REVC_START)
-	$(call stamp,$(REVC_START) $(REVC_GATES) flow/spare_eco.tcl flow/spare_route.tcl flow/splice_routes.py \
+	$(call stamp,$(REVC_START) $(REVC_GATES) flow/spare_eco.tcl flow/eco_route.tcl flow/splice_routes.py \
 	  flow/spare_final.tcl $(FLOW_COMMON) flow/cep_engine.tcl flow/cep_engine_1ghz.tcl flow/cep_engine_1ghz_spare.tcl \
 	  flow/spares.tcl sdc/cep_engine_1ghz.sdc sdc/cep_engine_1ghz_spare.sdc)
 $(REVC_ENGINE)/9_final.odb: $(REVC_ENGINE)/eco.sha
 	@echo "metal-only ECO of cep_engine, revision C"
 	$(REVC_ENV) $(call PNR,$(REVC_ENGINE),cep_engine,flow/spare_eco.tcl,$(REVC_ENGINE)/8_patch.log)
-	$(REVC_ENV) $(call PNR,$(REVC_ENGINE),cep_engine,flow/spare_route.tcl,$(REVC_ENGINE)/8_route.log)
+	$(REVC_ENV) ECO_YIELD=pins $(call PNR,$(REVC_ENGINE),cep_engine,flow/eco_route.tcl,$(REVC_ENGINE)/8_route.log)
 	$(PIN) python3 flow/splice_routes.py $(REVC_ENGINE)/8_patch.def $(REVC_ENGINE)/8_scratch.def \
-	  $(REVC_ENGINE)/eco_nets.txt $(REVC_ENGINE)/8_eco.def
+	  $(REVC_ENGINE)/eco_routed.txt $(REVC_ENGINE)/8_eco.def $(REVC_ENGINE)/eco_changed_nets.txt
 	$(REVC_ENV) CORNERS="slow fast" $(call PNR,$(REVC_ENGINE),cep_engine,flow/spare_final.tcl,$(REVC_ENGINE)/9_final.log)
 cep_engine_1ghz_revc-eco: $(REVC_ENGINE)/9_final.odb
 
@@ -85,7 +85,7 @@ revc: $(REVC_ENGINE)/9_final.gds $(REVC_VIEWS) $(REVC_TOP)/9_final.gds $(REVC_TO
 
 # sign-off of revision C after the base's
 cep_engine_1ghz_revc-signoff: $(REVC_ENGINE)/9_final.gds $(REVC_ENGINE)/cep_engine.lef $(REVC_ENGINE)/1_synth.v \
-  $(REVC_ENGINE)/equiv.log | cep_engine_1ghz_spare-signoff
+  $(REVC_ENGINE)/equiv.log check-revc-except | cep_engine_1ghz_spare-signoff
 	signoff run signoff/cep_engine_1ghz-revc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 cep_top_1ghz_revc-signoff: $(REVC_TOP)/9_final.gds $(REVC_TOP_VIEWS) cep_engine_1ghz_revc-signoff cep_predicate_1ghz_spare-signoff
 	signoff run signoff/cep_top_1ghz-revc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -93,3 +93,17 @@ revc-signoff: cep_engine_1ghz_revc-signoff cep_top_1ghz_revc-signoff
 
 all: revc
 signoff: revc-signoff
+
+# revision C's sign-off excepts from its frozen layers only the nets that the ECO routed anew; a metal-only ECO takes
+# no net out, so the list of removed nets is empty
+REVC_EXCEPT := signoff/cep_engine_1ghz-revc.except.toml
+REVC_EXCEPT_ARGS = $(REVC_ENGINE)/eco_changed_nets.txt /dev/null \
+  "Nets that revision C's metal-only ECO routes anew, which [frozen] layers excepts by name"
+.PHONY: revc-except check-revc-except check-revc-except-bad
+revc-except: $(REVC_ENGINE)/9_final.odb
+	python3 scripts/eco_except.py $(REVC_EXCEPT_ARGS) --out $(REVC_EXCEPT)
+check-revc-except: $(REVC_ENGINE)/9_final.odb
+	python3 scripts/eco_except.py $(REVC_EXCEPT_ARGS) --check $(REVC_EXCEPT)
+check-revc-except-bad: $(REVC_ENGINE)/9_final.odb
+	$(call expect_failure,python3 scripts/eco_except.py $(REVC_EXCEPT_ARGS) --check $(REVC_EXCEPT),revc_except,eco-except: FAIL)
+check-bad-inputs-revc: check-revc-except-bad

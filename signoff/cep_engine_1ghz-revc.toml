@@ -1,5 +1,5 @@
 # Engine partition sign-off, 1 GHz grade, revision C
-include = "signoff/cep_engine_1ghz-revc.limits.toml"
+include = ["signoff/cep_engine_1ghz-revc.limits.toml", "signoff/cep_engine_1ghz-revc.except.toml"]
 name = "cep_engine_1ghz-revc"
 design = "designs/cep_engine_1ghz_revc.json"
 
@@ -12,26 +12,15 @@ gds = "build/1ghz_revc/cep_engine/9_final.gds"
 
 # The ECO only connects spare cells of the routed spare-cell base and routes the nets that it changes, so the base's
 # cells, fill, clock tree, pins and outline stay as they are, and every wire and via on M1 to M6 too, the supply
-# grid among them, except the nets that the ECO reroutes. Those are its own nets (eco_*), the tie nets of the spares
-# it takes, the outputs of the registers that it reads (access_address, access_valid, access_write,
-# dropped_increment), the buffered core reset, and the old data nets of cfg_rdata[3:0] and cfg_rerror with their
-# drivers' inputs. flow/spare_eco.tcl writes the list to build/1ghz_revc/cep_engine/eco_nets.txt.
+# grid among them, except the nets whose routes the ECO changes: its own nets, the tie nets of the spares it takes,
+# the nets of the base's registers and gates that it reads or takes over, and signal nets beside them that gave way
+# to its routes. signoff/cep_engine_1ghz-revc.except.toml names them, which make writes from the ECO's own list and
+# checks before sign-off; no clock net is among them.
 [frozen]
 start = "build/1ghz_spare/cep_engine/9_final.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
-except = [
-  "eco_*",
-  "spare_c05_tie_0_low", "spare_c08_tie_0_low", "spare_c11_tie_0_low", "spare_c12_tie_0_low",
-  "spare_c14_tie_0_low", "spare_c15_tie_0_low", "spare_group_tie_0_low", "spare_group_tie_1_low",
-  "spare_group_tie_2_low", "spare_group_tie_3_low", "spare_group_tie_4_low", "spare_group_tie_5_low",
-  "spare_group_tie_6_low",
-  "_04602_", "_04603_", "_04604_", "_04605_", "_04606_", "_04607_", "_04608_",
-  "_04609_", "_04652_", "_04653_", "_04654_", "_04655_", "_06411_", "_06412_",
-  "_15871_", "_15872_", "_15929_", "_15948_", "_15949_", "_15968_", "_22898_",
-  "net1962",
-]
-reason = "revision C connects spare cells in metal alone and reroutes only the nets that it changes"
+reason = "revision C connects spare cells in metal alone and reroutes only the nets that it changes and those that gave way to them"
 
 # No cell may be added, removed, moved or resized.
 [[goal]]
