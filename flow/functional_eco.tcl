@@ -630,13 +630,10 @@ dict for {name entry} $before_cells {
 }
 puts "summary eco added $added_cells removed $removed_cells moved [llength $moved] resized [llength $resized] rerouted $rerouted"
 
-# hand the nets to route, the removed nets, the new flops and the chains to the routing and final sessions
+# hand the nets to route, the new flops and the chains to the routing and final sessions
 # The routing session routes the listed nets around every other wire, which stays as the start database has it.
 set file [open $build/eco_nets.txt w]
 puts $file [join [lsort $route_names] \n]
-close $file
-set file [open $build/eco_removed_nets.txt w]
-puts $file [join [lsort $removed_nets] \n]
 close $file
 set file [open $build/eco_new_flops.txt w]
 puts $file [join [lsort [lmap entry $new_flops {[lindex $entry 0] getName}]] \n]

@@ -6,7 +6,10 @@ read_def $build/8_eco.def
 set ::clock_tree_built 1
 read_constraints
 
+# The DEF holds no rules for the supply pins of new cells, so they are given again before the fill is tied.
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 puts "eco: [check_antennas] nets with antenna violations"

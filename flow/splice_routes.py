@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 # Splice routed nets into a DEF
 # The ECO's routing session holds every other net as special wiring, so only the statements of the nets that it
-# routed are taken from it. Every other line of the patched DEF stays as it was. A fifth argument names a file that
-# gets the nets whose statements the splice changed.
+# routed are taken from it. Every other line of the patched DEF stays as it was.
 import re
 import sys
 
@@ -20,7 +19,6 @@ def net_statements(text, path):
 
 def main():
     patched_path, routed_path, nets_path, out_path = sys.argv[1:5]
-    changed_path = sys.argv[5] if len(sys.argv) > 5 else None
     with open(patched_path) as source:
         patched = source.read()
     with open(routed_path) as source:
@@ -32,7 +30,6 @@ def main():
     section, statements = net_statements(patched, patched_path)
     _, routed_statements = net_statements(routed, routed_path)
     spliced = 0
-    differ = []
     for name in changed:
         escaped = name.replace("[", "\\[").replace("]", "\\]")
         key = name if name in statements else escaped
@@ -42,8 +39,6 @@ def main():
         pins = len(re.findall(r"\( \S+ \S+ \)", routed_statements[key].split("+")[0]))
         if "ROUTED" not in routed_statements[key] and pins > 1:
             sys.exit(f"splice: FAIL net {name} has {pins} pins and no routing in {routed_path}")
-        if statements[key] != routed_statements[key]:
-            differ.append(name)
         statements[key] = routed_statements[key]
         spliced += 1
 
@@ -53,10 +48,7 @@ def main():
     text = patched[:section.start(2)] + body + patched[section.end(2):]
     with open(out_path, "w") as target:
         target.write(text)
-    print(f"splice: {spliced} nets taken from {routed_path} into {out_path}, {len(differ)} of them changed")
-    if changed_path:
-        with open(changed_path, "w") as target:
-            target.write("".join(name + "\n" for name in sorted(differ)))
+    print(f"splice: {spliced} nets taken from {routed_path} into {out_path}")
 
 
 if __name__ == "__main__":

@@ -28,8 +28,7 @@ $(ECO)/9_final.odb: $(ECO)/9_final.sha
 	ECO_START=$(ECO_START) ECO_PATCH=$(ECO)/eco_patch.tcl CORNERS="slow fast" \
 	  $(call PNR,$(ECO),cep_engine,flow/functional_eco.tcl,$(ECO)/eco.log)
 	ECO_YIELD=pins $(call PNR,$(ECO),cep_engine,flow/eco_route.tcl,$(ECO)/8_route.log)
-	$(PIN) python3 flow/splice_routes.py $(ECO)/8_patch.def $(ECO)/8_scratch.def $(ECO)/eco_routed.txt $(ECO)/8_eco.def \
-	  $(ECO)/eco_changed_nets.txt
+	$(PIN) python3 flow/splice_routes.py $(ECO)/8_patch.def $(ECO)/8_scratch.def $(ECO)/eco_routed.txt $(ECO)/8_eco.def
 	CORNERS="slow fast" $(call PNR,$(ECO),cep_engine,flow/functional_eco_final.tcl,$(ECO)/9_final.log)
 cep_engine_revb-eco: $(ECO)/9_final.odb
 
@@ -113,12 +112,11 @@ check-cap-pins-bad: $(BUILD)/cep_top/9_final.odb
 	$(call expect_failure,python3 scripts/check_cap_pins.py $(BUILD)/cep_top/9_final.def,cap_pins,cap-pins: FAIL)
 check-bad-inputs: check-cap-pins-bad
 
-# revision B's sign-off excepts from its frozen layers only the nets that the ECO routed anew or took out, and from
-# its frozen clock tree only the cap flops, which scripts/eco_except.py writes from the ECO's lists (make
-# revb-except) and checks before sign-off
+# revision B's sign-off excepts from its frozen layers only the nets whose wiring the ECO changed or took out, and
+# from its frozen clock tree only the cap flops, which scripts/eco_except.py finds by comparing the start and final
+# layouts (make revb-except writes them) and checks before sign-off
 REVB_EXCEPT := signoff/cep_engine_revb.except.toml
-REVB_EXCEPT_ARGS = $(ECO)/eco_changed_nets.txt $(ECO)/eco_removed_nets.txt --sinks $(ECO)/eco_new_flops.txt \
-  "Nets that revision B's ECO routes anew or takes out, and the cap flops on the control gate's clock"
+REVB_EXCEPT_ARGS = $(ECO_START:.odb=.def) $(ECO)/9_final.def B --sinks $(ECO)/eco_new_flops.txt
 .PHONY: revb-except check-revb-except check-revb-except-bad
 revb-except: $(ECO)/9_final.odb
 	python3 scripts/eco_except.py $(REVB_EXCEPT_ARGS) --out $(REVB_EXCEPT)

@@ -33,7 +33,7 @@ $(REVC_ENGINE)/9_final.odb: $(REVC_ENGINE)/eco.sha
 	$(REVC_ENV) $(call PNR,$(REVC_ENGINE),cep_engine,flow/spare_eco.tcl,$(REVC_ENGINE)/8_patch.log)
 	$(REVC_ENV) ECO_YIELD=pins $(call PNR,$(REVC_ENGINE),cep_engine,flow/eco_route.tcl,$(REVC_ENGINE)/8_route.log)
 	$(PIN) python3 flow/splice_routes.py $(REVC_ENGINE)/8_patch.def $(REVC_ENGINE)/8_scratch.def \
-	  $(REVC_ENGINE)/eco_routed.txt $(REVC_ENGINE)/8_eco.def $(REVC_ENGINE)/eco_changed_nets.txt
+	  $(REVC_ENGINE)/eco_routed.txt $(REVC_ENGINE)/8_eco.def
 	$(REVC_ENV) CORNERS="slow fast" $(call PNR,$(REVC_ENGINE),cep_engine,flow/spare_final.tcl,$(REVC_ENGINE)/9_final.log)
 cep_engine_1ghz_revc-eco: $(REVC_ENGINE)/9_final.odb
 
@@ -94,11 +94,10 @@ revc-signoff: cep_engine_1ghz_revc-signoff cep_top_1ghz_revc-signoff
 all: revc
 signoff: revc-signoff
 
-# revision C's sign-off excepts from its frozen layers only the nets that the ECO routed anew; a metal-only ECO takes
-# no net out, so the list of removed nets is empty
+# revision C's sign-off excepts from its frozen layers only the nets whose wiring the ECO changed, which
+# scripts/eco_except.py finds by comparing the start and final layouts (make revc-except writes them)
 REVC_EXCEPT := signoff/cep_engine_1ghz-revc.except.toml
-REVC_EXCEPT_ARGS = $(REVC_ENGINE)/eco_changed_nets.txt /dev/null \
-  "Nets that revision C's metal-only ECO routes anew, which [frozen] layers excepts by name"
+REVC_EXCEPT_ARGS = $(REVC_START:.odb=.def) $(REVC_ENGINE)/9_final.def C
 .PHONY: revc-except check-revc-except check-revc-except-bad
 revc-except: $(REVC_ENGINE)/9_final.odb
 	python3 scripts/eco_except.py $(REVC_EXCEPT_ARGS) --out $(REVC_EXCEPT)
