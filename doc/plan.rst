@@ -326,19 +326,24 @@ with eight more flops.
 Fork logic. In the advance stage each of the six run slots compares its count
 with the cap (count at least cap, cap not zero). A capped run drops its own
 state from its next states and takes its move flag from the states that are
-left, so a capped run with no other arrival is kept. The merge stage, the record
-sender and the stored word do not change. The compare lies on the path from
-the bypass multiplexer to the advance stage's candidate, survivor and
-new-winner flops, which is one cycle of the engine's two-cycle loop.
+left, state 0 among them: an arrival in state 0 ends a capped run as it ends
+an uncapped one, and a capped run with no arrival at all is kept. The next
+states of a run cover states 15:1, so the fetch stage registers whether the
+event enables state 0 in bit 0 of its transition flags (``s_transition_any``),
+which no live run reads otherwise, and the capped move flag ORs in the run's
+own transition to state 0 with it. The merge stage, the record sender and the
+stored word do not change. The compare lies on the path from the bypass
+multiplexer to the advance stage's candidate, survivor and new-winner flops,
+which is one cycle of the engine's two-cycle loop.
 
-Placement. In the routed revision-A engine that the ECO of run r24 started
-from, most of those advance-stage flops stand in the channel between the lower
-macros, at x = 21 to 40 um and y = 46 to 95 um (tenth to ninetieth
-percentile), next to the east-facing pins of bank 0's lower macro
-(``u_bank_0.u_low``, up to x = 17.3 um). The new compare and mask logic
-belongs there, between the count bits of the fetch stage's ``s_runs`` flops
-(x = 26 to 66 um, y = 58 to 115 um) and those flops, and the ECO placed it at
-x = 25 to 36 um and y = 38 to 77 um.
+Placement. In the routed revision-A engine that the ECO starts from, most of
+those advance-stage flops stand in the channel between the lower macros, at
+x = 21 to 40 um and y = 46 to 95 um (tenth to ninetieth percentile, run r24),
+next to the east-facing pins of bank 0's lower macro (``u_bank_0.u_low``, up
+to x = 17.3 um). The new compare and mask logic belongs there, between the
+count bits of the fetch stage's ``s_runs`` flops (x = 26 to 66 um, y = 58 to
+115 um) and those flops, and the ECO places each new cell at the mean of the
+cells that it connects to.
 
 Clock and scan. In the routed engine of revision A the ``CONTROL`` gate
 (``u_registers.u_control.u_gate.u_gate`` at (40.5, 32.1) um) hangs on the
@@ -351,18 +356,33 @@ are spliced into the partition's scan chain 0 (from ``scan_in[0]``, chain
 4 + 2e at the top) ahead of the window flop ``value[6]``, which grows that
 chain from 3,206 to 3,214 flops.
 
-Layout change. The ECO stage (``flow/functional_eco.tcl``, ``make
-cep_engine_revb-eco``) works on a copy of revision A's routed engine. The
-logic patch of ``flow/eco_cones.py`` changes the inputs of 281 flops (the
-advance stage's candidate, arrival, count, survivor, new-winner and record
-flops of all six run slots, and the read data of ``CONTROL``). It adds the
-logic behind them and sweeps revision A's versions of it, repairs only new
-cells and new nets, and routes only the nets whose pins changed. In run r24
-that added 1,360 cells (the patch, and the buffers and rebuilt gates of its
-repair), removed 699, and moved or resized no old cell, against the
-specification's limit of 300. Pins, outline, clock tree and supply wiring are
-those of revision A, and the sign-off's ``[frozen]`` table holds all four
-against revision A's routed DEF (run r27).
+Layout change. The ECO stage (``make cep_engine_revb-eco``) works on a copy
+of revision A's routed engine. The logic patch of ``flow/eco_cones.py``
+changes the inputs of 282 flops (the advance stage's candidate, arrival,
+count, survivor, new-winner and record flops of all six run slots, the fetch
+stage's state-0 flag and the read data of ``CONTROL``). ``flow/functional_eco.tcl``
+adds the logic behind them, sweeps revision A's versions of it and repairs
+only new cells and new nets. ``flow/eco_route.tcl`` then routes the nets whose
+pins changed around every other wire, which it holds as fixed wiring, and
+``flow/splice_routes.py`` puts their routes back into the layout, which
+``flow/functional_eco_final.tcl`` fills, extracts and reports. Signal nets
+whose wires on M1 and M2 pass within a track and a half of a changed pin are
+not held but left as they are, and the router moves them only where it needs
+their room; no clock net is among them. Routing with every other net held
+fails: nine pins of changed nets have no way in past the held wires, and with
+the nets over those pins let go the route still ends with 214 violations (run
+r37). In run r37 the ECO added 1,574 cells (the patch, and the buffers and
+rebuilt gates of its repair), removed 685, moved or resized no old cell,
+against the specification's limit of 300, routed its 2,420 changed nets anew
+and moved 355 other signal nets. The only clock net that it changes is the
+``CONTROL`` gate's output ``_06976_``, which gains the cap flops. Pins,
+outline, clock tree and supply wiring are those of revision A, and the
+sign-off's ``[frozen]`` table holds all four against revision A's routed DEF.
+Its ``layers`` item holds every wire on M1 to M6 and excepts by name only the
+nets that the ECO changed or removed and the cap flops
+(``signoff/cep_engine_revb.except.toml``, which ``make revb-except`` writes
+from the ECO's own lists and ``make check-revb-except`` checks before each
+sign-off).
 
 Top. Revision B's top is revision A's routed top, which make copies as it is;
 only its GDS is merged again, with revision B's engine inside, and its timing
@@ -410,7 +430,13 @@ them back. After the revision-A part, ``revb_hot_key`` runs caps of 1, 5 and
 raised and lowered in mid-traffic. ``revb_core_reset`` writes ``CONTROL`` =
 0x0500_0100, resets the core for four cycles and then during a ring write of
 the same word, reads the cap as zero, and repeats the hot key past the old cap
-at one timestamp without writing ``CONTROL`` again.
+at one timestamp without writing ``CONTROL`` again. ``revb_hot_key`` then ends
+with capped runs that return to state 0: in every engine, a run at cap 2 whose
+event enables states 0 and 1 (the run ends and a new run starts) or state 0
+alone (the run ends), with events back to back and apart and again at cap 0,
+and mixed traffic on random small tables at caps 1 to 3. Revision C runs the
+same file, which the case generator also builds on revision C's model and
+holds to the same lines.
 
 1 GHz speed grade
 -----------------
@@ -653,9 +679,13 @@ base engine (``make cep_engine_1ghz_revc-eco``):
    data takes the free spare nearest that register, every other gate the one
    nearest the group's centre. The four register bits take spare flip-flops
    of the group, which are already on the tree and in the chains.
-2. ``flow/spare_route.tcl`` reads the patched layout, holds every other net as
-   special wiring of the same shapes, and routes the changed nets alone on M2
-   to M6.
+2. ``flow/eco_route.tcl`` reads the patched layout, holds every other net as
+   special wiring of the same shapes, and routes the changed nets on M2 to M6.
+   Signal nets whose wires on M1 and M2 pass within a track and a half of a
+   changed pin are left as they are, and the router may move them, because on
+   one layout of the base, before the engine's clock buffers were sized, the
+   route with every other net held ended with three violations between two
+   of the ECO's own nets (run r37).
 3. ``flow/splice_routes.py`` puts the routed nets back into the patched
    layout, and ``flow/spare_final.tcl`` reads it, extracts it and reports it.
 
@@ -664,7 +694,10 @@ tree, the chains' order and the supply grid stay as they are. The sign-off
 configuration ``cep_engine_1ghz-revc`` holds this with ``[frozen]``
 ``base_layers``, ``clock_tree``, ``pins``, ``pin_order``, ``outline`` and
 ``layers`` against the base, and the nets that the ECO reroutes are excepted
-from ``layers`` by name. ``cep_top_1ghz-revc`` is the base's routed top with
+from ``layers`` by name (``signoff/cep_engine_1ghz-revc.except.toml``, which
+``make revc-except`` writes from the ECO's own list and ``make
+check-revc-except`` checks before each sign-off). In run r37 the ECO routed 91
+nets, of which 89 changed, and moved no other net. ``cep_top_1ghz-revc`` is the base's routed top with
 revision C's engine inside, its own layout unchanged.
 
 RTL freeze
