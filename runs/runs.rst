@@ -1048,3 +1048,43 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,154
      - 26,839
+   * - `r37 <r37_cap_exit.rst>`_
+     - ``cep_engine``, revision B
+     - ECO on held wiring, make's sign-off: PASS
+     - +0.042
+     - 0
+     - +0.003
+     - 631
+     - 0
+     - 10,132
+     - 26,940
+   * - `r37 <r37_cap_exit.rst>`_
+     - ``cep_engine_1ghz``
+     - laid out anew, make's sign-off: PASS
+     - +0.050
+     - 0
+     - +0.008
+     - 2
+     - 0
+     - 10,122
+     - 27,326
+   * - `r37 <r37_cap_exit.rst>`_
+     - ``cep_engine_1ghz-spare``
+     - laid out anew, make's sign-off: PASS
+     - +0.109
+     - 0
+     - +0.008
+     - 1
+     - 0
+     - 10,184
+     - 27,596
+   * - `r37 <r37_cap_exit.rst>`_
+     - ``cep_engine_1ghz-revc``
+     - metal-only ECO on held wiring, sign-off: PASS
+     - +0.090
+     - 0
+     - +0.008
+     - 1
+     - 0
+     - 10,184
+     - 27,596

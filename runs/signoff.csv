@@ -21,71 +21,71 @@ cep_engine-revb,bench_events_per_kcycle,1000
 cep_engine-revb,bench_hot_engine_events_per_kcycle,875
 cep_engine-revb,bench_hot_events_per_kcycle,515
 cep_engine-revb,bench_latency,15
-cep_engine-revb,cell_area_um2,4431.55
+cep_engine-revb,cell_area_um2,4451.29
 cep_engine-revb,core_area_um2,18198.9
 cep_engine-revb,die_area_um2,18509
 cep_engine-revb,eco_changed_cells,0
 cep_engine-revb,excepted_endpoints,0
 cep_engine-revb,exceptions,1
-cep_engine-revb,hold_slack_ns,0.001438
+cep_engine-revb,hold_slack_ns,0.003065
 cep_engine-revb,period_ns,1.176
-cep_engine-revb,power_mw,29.3147
-cep_engine-revb,setup_slack_ns,0.064689
-cep_engine-revb,synth_cells,22230
-cep_engine-revb,timed_endpoints,27034
-cep_engine-revb,wire_length_um,217202
+cep_engine-revb,power_mw,29.3295
+cep_engine-revb,setup_slack_ns,0.041562
+cep_engine-revb,synth_cells,22499
+cep_engine-revb,timed_endpoints,27036
+cep_engine-revb,wire_length_um,220711
 cep_engine_1ghz,bench_engine_events_per_kcycle,899
 cep_engine_1ghz,bench_events_per_kcycle,1000
 cep_engine_1ghz,bench_hot_engine_events_per_kcycle,875
 cep_engine_1ghz,bench_hot_events_per_kcycle,515
 cep_engine_1ghz,bench_latency,15
-cep_engine_1ghz,cell_area_um2,4485.19
+cep_engine_1ghz,cell_area_um2,4441.46
 cep_engine_1ghz,core_area_um2,18198.9
 cep_engine_1ghz,die_area_um2,18509
 cep_engine_1ghz,excepted_endpoints,0
 cep_engine_1ghz,exceptions,1
-cep_engine_1ghz,hold_slack_ns,0.007387
+cep_engine_1ghz,hold_slack_ns,0.008085
 cep_engine_1ghz,period_ns,1
-cep_engine_1ghz,power_mw,34.2431
-cep_engine_1ghz,setup_slack_ns,0.042403
-cep_engine_1ghz,synth_cells,22470
-cep_engine_1ghz,timed_endpoints,27034
-cep_engine_1ghz,wire_length_um,225949
+cep_engine_1ghz,power_mw,34.2668
+cep_engine_1ghz,setup_slack_ns,0.049874
+cep_engine_1ghz,synth_cells,22751
+cep_engine_1ghz,timed_endpoints,27036
+cep_engine_1ghz,wire_length_um,217040
 cep_engine_1ghz-revc,bench_engine_events_per_kcycle,899
 cep_engine_1ghz-revc,bench_events_per_kcycle,1000
 cep_engine_1ghz-revc,bench_hot_engine_events_per_kcycle,875
 cep_engine_1ghz-revc,bench_hot_events_per_kcycle,515
 cep_engine_1ghz-revc,bench_latency,15
-cep_engine_1ghz-revc,cell_area_um2,4526.43
+cep_engine_1ghz-revc,cell_area_um2,4502.7
 cep_engine_1ghz-revc,core_area_um2,18198.9
 cep_engine_1ghz-revc,die_area_um2,18509
 cep_engine_1ghz-revc,eco_cell_changes,0
 cep_engine_1ghz-revc,excepted_endpoints,0
 cep_engine_1ghz-revc,exceptions,1
-cep_engine_1ghz-revc,hold_slack_ns,0.007489
+cep_engine_1ghz-revc,hold_slack_ns,0.008091
 cep_engine_1ghz-revc,period_ns,1
-cep_engine_1ghz-revc,power_mw,34.7376
-cep_engine_1ghz-revc,setup_slack_ns,0.091537
-cep_engine_1ghz-revc,synth_cells,22063
-cep_engine_1ghz-revc,timed_endpoints,27110
-cep_engine_1ghz-revc,wire_length_um,227951
+cep_engine_1ghz-revc,power_mw,34.5847
+cep_engine_1ghz-revc,setup_slack_ns,0.090097
+cep_engine_1ghz-revc,synth_cells,22629
+cep_engine_1ghz-revc,timed_endpoints,27112
+cep_engine_1ghz-revc,wire_length_um,217619
 cep_engine_1ghz-spare,bench_engine_events_per_kcycle,899
 cep_engine_1ghz-spare,bench_events_per_kcycle,1000
 cep_engine_1ghz-spare,bench_hot_engine_events_per_kcycle,875
 cep_engine_1ghz-spare,bench_hot_events_per_kcycle,515
 cep_engine_1ghz-spare,bench_latency,15
-cep_engine_1ghz-spare,cell_area_um2,4526.43
+cep_engine_1ghz-spare,cell_area_um2,4502.7
 cep_engine_1ghz-spare,core_area_um2,18198.9
 cep_engine_1ghz-spare,die_area_um2,18509
 cep_engine_1ghz-spare,excepted_endpoints,0
 cep_engine_1ghz-spare,exceptions,1
-cep_engine_1ghz-spare,hold_slack_ns,0.007489
+cep_engine_1ghz-spare,hold_slack_ns,0.008174
 cep_engine_1ghz-spare,period_ns,1
-cep_engine_1ghz-spare,power_mw,34.7369
-cep_engine_1ghz-spare,setup_slack_ns,0.112714
-cep_engine_1ghz-spare,synth_cells,22470
-cep_engine_1ghz-spare,timed_endpoints,27102
-cep_engine_1ghz-spare,wire_length_um,227143
+cep_engine_1ghz-spare,power_mw,34.5837
+cep_engine_1ghz-spare,setup_slack_ns,0.109017
+cep_engine_1ghz-spare,synth_cells,22751
+cep_engine_1ghz-spare,timed_endpoints,27104
+cep_engine_1ghz-spare,wire_length_um,217118
 cep_predicate,bench_engine_events_per_kcycle,899
 cep_predicate,bench_events_per_kcycle,1000
 cep_predicate,bench_hot_engine_events_per_kcycle,875
