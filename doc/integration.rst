@@ -126,30 +126,60 @@ and its traffic alone. ``evt_tready`` and ``match_tvalid`` fall as soon as
 The func mode holds ``scan_en`` at 0, and a capture cycle is timed like it. The
 shift mode holds ``scan_en`` at 1, which also opens every clock gate, and runs
 both clocks at 10 ns. The block has twelve scan chains, and no chain mixes
-clocks.
+clocks. Chain 0 runs on ``ring_clk`` and every other chain on ``clk``. Every
+chain ends on the inverting output of a scan flop, so a chain of odd length
+gives its pattern inverted (marked "inverted" below). The lengths are those of
+the layouts of run r37, in flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Flops
-     - Clock
+     - Revision A
+     - Revision B
+     - 1 GHz grade
+     - Spare-cell base
+     - Revision C
    * - 0, the ring stop
-     - 101
-     - ``ring_clk``
+     - 101, inverted
+     - 101, inverted
+     - 101, inverted
+     - 101, inverted
+     - 101, inverted
    * - 1, the top's core flops
      - 6,938
-     - ``clk``
-   * - 2 and 3, ``u_predicate``
-     - 1,819 and 1,818
-     - ``clk``
-   * - 4 + 2e and 5 + 2e, ``u_engine_e``
-     - 3,206 each
-     - ``clk``
+     - 6,938
+     - 6,938
+     - 6,958
+     - 6,958
+   * - 2, ``u_predicate`` chain 0
+     - 1,819, inverted
+     - 1,819, inverted
+     - 1,819, inverted
+     - 1,827, inverted
+     - 1,827, inverted
+   * - 3, ``u_predicate`` chain 1
+     - 1,818
+     - 1,818
+     - 1,818
+     - 1,826
+     - 1,826
+   * - 4 + 2e, ``u_engine_e`` chain 0
+     - 3,206
+     - 3,214
+     - 3,210
+     - 3,235, inverted
+     - 3,235, inverted
+   * - 5 + 2e, ``u_engine_e`` chain 1
+     - 3,206
+     - 3,206
+     - 3,210
+     - 3,219, inverted
+     - 3,219, inverted
 
-Chain 1 is the longest, so one load takes 6,938 shift cycles, 69.4 us at 10 ns.
-Every chain ends on the inverting output of a scan flop, so a chain of odd
-length gives its pattern inverted.
+Chain 1 is the longest, so one load takes 6,938 shift cycles (6,958 in the
+spare-cell base and revision C), 69.4 us (69.6 us) at 10 ns. The hand-off
+writes no scan description, so take the chains from this table.
 
 Supply and IR drop
 ------------------
@@ -278,14 +308,15 @@ Revision B
 Revision B has the same pins, budgets, clocks, resets and supply. It adds the
 repeat cap in ``CONTROL`` bits 31:24 of each engine, which read as zero in
 revision A (see the interface guide). Its engine is revision A's routed engine
-with the ECO of run r24, and its top is revision A's routed top with that
+with the ECO of run r37, and its top is revision A's routed top with that
 engine inside, so the top's own cells and wires are the same in both
 revisions. The engine's views change: the ECO adds eight flops and the cap's
-logic, and its hold slack inside the engine is 1.4 ps where revision A's is
-2.9 ps. Revision B goes to ``build/handoff/cep_engine-revb/`` and
-``build/handoff/cep_top-revb/`` under the same file names, by
-``make handoff`` or by ``make cep_engine-revb-handoff`` and
-``make cep_top-revb-handoff``. The predicate column is the same in both
+logic, and its hold slack inside the engine is 3.1 ps where revision A's is
+2.9 ps. The eight flops lengthen the engine's chain 0, chain 4 + 2e at the
+top, to 3,214 flops (section "Clocks, resets and modes"). Revision B goes to
+``build/handoff/cep_engine-revb/`` and ``build/handoff/cep_top-revb/`` under
+the same file names, by ``make handoff`` or by ``make cep_engine-revb-handoff``
+and ``make cep_top-revb-handoff``. The predicate column is the same in both
 revisions.
 
 1 GHz grade
@@ -332,9 +363,9 @@ die with no register slot on the route, and the 850 MHz grade gave that route
 765 ps. At 1.0 ns it must arrive within 650 ps, so you must shorten the route
 by 115 ps (a register slot nearer the block, or a faster route on higher
 layers), and give the match output's host side 80 ps less. The block keeps
-only a little in hand on the ingress side: its worst ingress path meets the
-650 ps budget with +21.7 ps of setup slack at the slow corner (runs r30 and
-r31).
+only a little in hand on the ingress side: the slack of its worst ingress path against the
+650 ps budget comes from the top's sign-off of run r37, which had not ended
+when this was written.
 
 .. list-table::
    :header-rows: 1
@@ -346,11 +377,11 @@ r31).
      - 1.176 ns
      - 1.0 ns
    * - Mean clock arrival at the top's registers (slow, typical, fast)
-     - 396, 297 and 241 ps (run r27)
-     - 416, 310 and 249 ps (run r30)
+     - run r37's top sign-off had not ended
+     - run r37's top sign-off had not ended
    * - Power on the sustained workload, typical corner
-     - 133.0 mW (run r28)
-     - 155.4 mW (runs r30 and r31)
+     - run r37's top sign-off had not ended
+     - run r37's top sign-off had not ended
    * - SRAM macro power taken for IR drop
      - 3.5 mW
      - 4.12 mW
@@ -378,7 +409,7 @@ engines is as free as in the grade. Spare flip-flops are in the scan chains,
 so the chains are longer than the grade's by the spare flip-flops of each
 level, and you must shift that many more cycles: 25 and 9 more in engine
 chains 0 and 1, 8 more in each predicate chain, and 20 more in the top's chain
-1 (``clk``).
+1 (``clk``), as the chain table in section "Clocks, resets and modes" gives.
 
 Choose the base over release 1.1's 1 GHz grade if you may need a fix after
 your masks for the base layers are made. ``make handoff`` writes its views to

@@ -47,10 +47,14 @@ counters to zero, and marks every stored stack empty. In revision B it also
 clears every repeat cap, so that after a core reset every register bit of
 revision B reads as zero and no run is capped. In revision C it also clears
 ``DROP_PEAK``. ``evt_tready`` and ``match_tvalid`` fall as soon as ``rst_n``
-falls. ``evt_tready`` rises again no earlier than four ``clk`` cycles after
-``rst_n`` rises. The ring stop keeps working through a core reset, and answers
-every access that arrives during it with status 1 (core in reset) without
-changing any register.
+falls. ``evt_tready`` is low at the first four rising edges of ``clk`` after
+``rst_n`` rises and high at the fifth. The ring stop keeps working through a
+core reset. An access is answered with status 1 (core in reset), without
+changing any register, when its request reaches the core while the core is in
+reset, which lasts from three ``clk`` cycles after ``rst_n`` falls until three
+after it rises. The request reaches the core one ``ring_clk`` cycle and two
+``clk`` cycles after the stop takes its word, so an access taken within that
+time of either edge of ``rst_n`` may get either outcome.
 
 A ring reset (``ring_rst_n`` low) returns the ring stop to idle and drops the
 access that it holds, without an answer. ``ring_out_valid`` falls as soon as
@@ -95,9 +99,12 @@ Event ingress
    * - 64+32i+31 : 64+32i
      - attribute ``i``, for i = 0 to 5
 
-Timestamps must not decrease from one event to the next. The block sustains one
-event per clock while no engine is held, and one event per two clocks for a
-stream of one key. One engine alone sustains at least 875 events per 1000
+Timestamps must not decrease from one event to the next. After a core reset the
+next event may have any timestamp. The block sustains one event per clock while
+no engine is held, and one event per two clocks for a stream of one key. An
+engine is held while its queue is full, because its events come faster than it
+issues them or its records wait for the match port. The dispatch then holds the
+events of every engine. One engine alone sustains at least 875 events per 1000
 cycles while its events alternate between its two banks in equal runs of one to
 seven events.
 
@@ -142,12 +149,15 @@ Match output
      - zero
 
 Records of one engine leave in the order of their events, and the records of
-one event in ascending state order. Records of different engines are merged
-round-robin, so their relative order is free. When records of several engines
-wait, they leave in turn. A record that waits in the block, once the earlier
-records of its engine have left, lets at most six records of other engines
-leave before it. Without contention, a record leaves 15 cycles after its event
-was accepted (the edge that takes the event is cycle 0, and ``match_tvalid`` is
+one event in ascending state order. The order of records of different engines
+is free. Records are merged by two levels of round-robin (engines 0 and 1,
+engines 2 and 3, then the two pairs), so an engine that waits alone in its
+pair gets half of the port. A record waits from the cycle in which its engine
+forms it. Once the earlier records of its engine have left, it lets at most
+six records of other engines leave before it. Without contention (its event
+waits behind no other event and its record behind no other record, and
+``match_tready`` is high), a record leaves 15 cycles after its event was
+accepted (the edge that takes the event is cycle 0, and ``match_tvalid`` is
 first sampled high at edge 15).
 
 Register ring
@@ -170,7 +180,8 @@ Register ring
      - The answer word is on ``ring_out_data`` for one ``ring_clk`` cycle.
    * - ``ring_out_data[47:0]``
      - out
-     - The answer word. Holds its last value between answers.
+     - The answer word. Holds its last value between answers. A ring reset
+       clears it to zero.
 
 .. list-table:: Request word
    :header-rows: 1
@@ -205,10 +216,15 @@ Register ring
      - 1 for a write, 0 for a read
 
 The ring master keeps at most one access outstanding. It sends the next
-request only after it has seen the answer to the last one, also after either
-reset. A request that arrives while the stop is busy is dropped, and the answer
-to the access in progress has its overrun bit set. An answer comes within
-12 ``ring_clk`` cycles plus 12 ``clk`` cycles of the request.
+request only after it has seen the answer to the last one, also after a core
+reset. After a ring reset the master sends its next request without waiting
+for an answer to the dropped access. A request that arrives while the stop is
+busy is dropped, and the answer to the access in progress has its overrun bit
+set. An answer comes within 12 ``ring_clk`` cycles plus 12 ``clk`` cycles,
+counted from the ``ring_clk`` edge that takes the request word to the edge at
+which ``ring_out_valid`` is first high. After a ring reset that dropped an
+access, the next access's bound counts from its own request or from the end
+of the dropped access's bound, whichever is later.
 
 Scan
 ----
@@ -378,8 +394,9 @@ then reads the stack of the event's slot.
    run, the event counts an eviction and sees an empty stack.
 3. A live run in state ``s`` with ``T[s] & E`` empty is kept as it is.
 4. A live run in state ``s`` with ``T[s] & E`` not empty arrives in every
-   state ``j`` of ``T[s] & E``. An arrival in state 0 ends the run, because
-   state 0 is never stored. The arrival in ``s`` itself (the repeat) has
+   state ``j`` of ``T[s] & E``. An arrival in state 0 is not stored, so a run
+   whose only arrival is in state 0 ends. Its arrivals in other states are
+   made as usual. The arrival in ``s`` itself (the repeat) has
    count + 1, saturating at 255. Every other arrival has count 0. All keep
    the run's start.
 
@@ -399,9 +416,10 @@ then reads the stack of the event's slot.
    in ``j``. Kept runs never produce a record.
 8. Storage. A survivor is stored only if its state has an outgoing
    transition (``T[j]`` not zero). The survivors are stored in descending
-   state order. If more than ``RUN_SLOTS`` survive, the ones in the lowest
-   states are dropped and counted in ``DROPPED``. In revision C, ``DROP_PEAK``
-   takes the number that the event dropped when it is larger.
+   state order. If more than ``RUN_SLOTS`` survivors are to be stored, the
+   ones in the lowest states are dropped and counted in ``DROPPED``. In
+   revision C, ``DROP_PEAK`` takes the number that the event dropped when it
+   is larger.
 
 The stack is written back with key ``k`` after every event, also when it is
 empty.
@@ -444,18 +462,21 @@ Conflicts and ordering
        buffer, else the memory.
    * - A table or predicate write while events run
      - An event that is in the pipeline while the write lands may use the old
-       or the new value of that register. Events that enter after the answer
-       use the new value. To change a pattern atomically, stop the traffic
+       or the new value of that register. Events that the block takes on
+       ``evt`` after ``ring_out_valid`` has carried the answer use the new
+       value. To change a pattern atomically, stop the traffic
        first.
    * - A ``CONTROL`` write while events run
      - The window and, in revision B, the cap each change at a boundary
        between two events of the engine. An event in the pipeline while the
        write lands uses the old or the new window and the old or the new cap,
        one cap for all its runs, and may take the two fields from different
-       sides of the write. Events that enter after the answer use the new
-       values. A write to 0x621 reaches each engine at its own boundary.
+       sides of the write. Events that the block takes on ``evt`` after
+       ``ring_out_valid`` has carried the answer use the new values. A write
+       to 0x621 reaches each engine at its own boundary.
    * - Records of several engines
-     - Merged round-robin. The order between engines is free.
+     - Merged by two levels of round-robin (section "Match output"). The order
+       between engines is free.
    * - A read of a counter or of ``DROP_PEAK`` while events run
      - The value is taken in one cycle between the request and the answer.
        An event that is in the engine while the read lands may or may not be
@@ -463,7 +484,8 @@ Conflicts and ordering
    * - More survivors than run slots
      - The lowest states are dropped and counted (rule 8).
    * - A ring access during a core reset
-     - Answered with status 1, nothing changed.
+     - Answered with status 1, nothing changed, when its request reaches the
+       core in reset (section "Clocks and resets").
    * - A ring access during a ring reset
      - Dropped without an answer. It may or may not have taken effect.
    * - A second request word before the answer
