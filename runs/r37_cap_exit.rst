@@ -186,7 +186,12 @@ again, the last three tops with ``-j 4``:
    SIGNOFF PASS cep_engine-revb: 29 passed; frozen passed with the generated exceptions
    SIGNOFF PASS cep_engine_1ghz-revc: 29 passed; cells added, removed, moved, resized 0, nets rerouted 91
 
-The sign-offs of ``cep_top-revb``, ``cep_top_1ghz``, ``cep_top_1ghz-spare``
-and ``cep_top_1ghz-revc`` had not ended when this record was written.
-``cep_top``, whose layout is release 1.0.1's byte for byte, was not signed
-off again.
+.. code-block:: text
+
+   SIGNOFF PASS cep_top_1ghz: 30 passed; setup +0.0331 ns (evt_tdata[247]), hold +0.0083 ns, 155.5 mW
+
+The sign-offs of ``cep_top_1ghz-spare`` and ``cep_top_1ghz-revc`` (each with
+``-j 4``) had not ended when this record was written, and the one of
+``cep_top-revb`` was stopped in its DRC step to leave them the machine.
+``cep_top``, whose layout is release 1.0.1's byte for byte, was not signed off
+again.

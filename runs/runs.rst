@@ -1088,3 +1088,13 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 10,184
      - 27,596
+   * - `r37 <r37_cap_exit.rst>`_
+     - ``cep_top_1ghz``
+     - laid out anew, sign-off: PASS
+     - +0.033
+     - 0
+     - +0.008
+     - 2
+     - 0
+     - 83,105
+     - 26,342

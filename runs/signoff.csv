@@ -178,19 +178,19 @@ cep_top_1ghz,bench_events_per_kcycle,1000
 cep_top_1ghz,bench_hot_engine_events_per_kcycle,875
 cep_top_1ghz,bench_hot_events_per_kcycle,515
 cep_top_1ghz,bench_latency,15
-cep_top_1ghz,cell_area_um2,4457.82
+cep_top_1ghz,cell_area_um2,4478.52
 cep_top_1ghz,core_area_um2,107498
 cep_top_1ghz,die_area_um2,108237
 cep_top_1ghz,excepted_endpoints,492
 cep_top_1ghz,exceptions,5
-cep_top_1ghz,hold_slack_ns,0.009704
+cep_top_1ghz,hold_slack_ns,0.008279
 cep_top_1ghz,max_delays_ns,1
 cep_top_1ghz,period_ns,1
-cep_top_1ghz,power_mw,155.384
-cep_top_1ghz,setup_slack_ns,0.021717
-cep_top_1ghz,synth_cells,22867
+cep_top_1ghz,power_mw,155.533
+cep_top_1ghz,setup_slack_ns,0.033121
+cep_top_1ghz,synth_cells,22870
 cep_top_1ghz,timed_endpoints,30102
-cep_top_1ghz,wire_length_um,321938
+cep_top_1ghz,wire_length_um,318423
 cep_top_1ghz-revc,bench_engine_events_per_kcycle,899
 cep_top_1ghz-revc,bench_events_per_kcycle,1000
 cep_top_1ghz-revc,bench_hot_engine_events_per_kcycle,875
