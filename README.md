@@ -180,16 +180,16 @@ the spare-cell base of run r37.
 |---|---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.042 ns, top (sign-off not ended), flat +0.021 ns | at 1.0 ns: engine +0.050 ns, predicate +0.025 ns, top +0.033 ns; flat hierarchy +0.030 ns | at 1.0 ns: engine +0.109 ns, predicate +0.020 ns, top (sign-off not ended); flat hierarchy +0.029 ns | engine +0.090 ns, top (sign-off not ended); flat hierarchy +0.030 ns |
 | Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0031 ns, top (sign-off not ended), flat +0.0044 ns | engine +0.0081 ns, predicate +0.0102 ns, top +0.0083 ns; flat +0.0081 ns | engine +0.0082 ns, predicate +0.0090 ns, top (sign-off not ended); flat +0.0053 ns | engine +0.0081 ns, top (sign-off not ended); flat +0.0062 ns |
-| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level | func and shift pass at SS, TT and FF at every level | the same |
+| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level | func and shift pass at SS, TT and FF in the engine and the predicate column; the top's sign-off had not ended | func and shift pass at SS, TT and FF in the engine; the top's sign-off had not ended |
 | Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same | 650 ps outside: met, the top's worst setup path (`evt_tdata[247]`) has +0.033 ns | 650 ps outside: the top's sign-off had not ended | the base's top |
-| Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack | 450 ps outside: met within the top's slack | the same |
+| Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack | 450 ps outside: the top's sign-off had not ended | the same |
 | Ring ports | 4.0 ns outside | met within the top's slack | the same | the same | the same | the same |
 | SLVT share | at most 32% of cells | engine 1.3%, predicate 0.9%, top 1.1% | engine 3.7% (984 SLVT of 26,940 cells in r37's DEF) | engine 2.9%, predicate 2.0%, top 2.8% (own check) | engine 3.4%, predicate 2.3%, top 3.1% (own check) | engine 3.4% (own check) |
 | Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.7% routed | the released outlines | the released outlines; 53.8% and 63.5% placed without the spares | the base's |
 | Channels between partitions | at most 12 um | 6 um | 6 um | 6 um | 6 um | 6 um |
 | Routing layers | M1-M6 partitions, M1-M7 top | as required | as required | as required | as required | as required; the ECO changes M1 to M6 only |
 | Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.22%, top (sign-off not ended) | engine 0.37%, predicate 0.23%, top 0.67% | engine 0.34%, predicate 0.26%, top (sign-off not ended) | engine 0.34%, top (sign-off not ended) |
-| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` | the released outlines and pins, held by `[frozen]` | the base's, held by `[frozen]` |
+| Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` | the released outlines and pins, held by `[frozen]` in the engine and the predicate column; the top's sign-off had not ended | the base's, held by `[frozen]` |
 | Power on the workload |  | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top (sign-off not ended) | engine 34.3 mW, predicate 4.78 mW, top 155.5 mW | engine 34.6 mW, predicate 4.76 mW, top (sign-off not ended) | engine 34.6 mW, top (sign-off not ended) |
 | Latency, accepted event to record | at most 16 cycles | 15 | 15 | 15 | 15 | 15 |
 | Sustained events | 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
