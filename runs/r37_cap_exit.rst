@@ -191,7 +191,9 @@ again, the last three tops with ``-j 4``:
    SIGNOFF PASS cep_top_1ghz: 30 passed; setup +0.0331 ns (evt_tdata[247]), hold +0.0083 ns, 155.5 mW
 
 The sign-offs of ``cep_top_1ghz-spare`` and ``cep_top_1ghz-revc`` (each with
-``-j 4``) had not ended when this record was written, and the one of
-``cep_top-revb`` was stopped in its DRC step to leave them the machine.
+``-j 4``) were still in their DRC step (7 and 70 of 220 windows) when they
+were stopped to leave the machine to CI before the session's end, and the one
+of ``cep_top-revb`` had been stopped in its DRC step to leave them the
+machine. The three tops stay open (``signoff/pending``, ``r37_top_signoffs``).
 ``cep_top``, whose layout is release 1.0.1's byte for byte, was not signed off
 again.

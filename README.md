@@ -34,11 +34,11 @@ out byte for byte as released. In run r37 `cep_engine`, `cep_predicate`,
 that needs no top sign-off. The sign-offs of `cep_top_1ghz-spare` and
 `cep_top_1ghz-revc` had not ended when this was written, `cep_top-revb`'s was
 stopped to leave them the machine, and `cep_top`, whose layout is release
-1.0.1's, was not signed off again; these three new tops are open. No release
-holds the new layouts yet. The released layouts are those of releases 1.0.1,
-1.1 and 1.2 below: make rebuilds them in the tree of commit ed9eb46, and the
-ECO patch and scripts that they took stand in `eco/released/`, outside the
-build and CI.
+1.0.1's, was not signed off again; these three new tops are open and listed in
+`signoff/pending` (`r37_top_signoffs`). No release holds the new layouts yet.
+The released layouts are those of releases 1.0.1, 1.1 and 1.2 below: make
+rebuilds them in the tree of commit ed9eb46, and the ECO patch and scripts that
+they took stand in `eco/released/`, outside the build and CI.
 
 Release 1.0 holds both revisions of every level, revision A (base) and
 revision B (the repeat cap in each engine's `CONTROL` register). One
@@ -102,12 +102,13 @@ scan targets, the spare check), each failed on its bad input, and the
 hand-off views of all thirteen entries were written. Release 1.2 is the
 commit that records run r36; its layouts are those of commit ed9eb46.
 
-Revision B's RTL and bench cases are a patch on revision A (runs r23 and
-r37). Its engine is an ECO on revision A's routed engine that moves and
-resizes no old cell, changes no clock net other than the `CONTROL` gate's
-output and is proved equivalent to the patched RTL (run r37), and its top is
-revision A's routed top with revision B's engine inside, unchanged in every
-cell and wire (runs r28 and r37).
+Revision B's RTL and bench cases are a patch on revision A (runs r23 and r37,
+commits 95148d5 and bbcdd4b). Its engine is an ECO on revision A's routed
+engine that moves and resizes no old cell, changes no clock net other than the
+`CONTROL` gate's output and is proved equivalent to the patched RTL (run r37 at
+commit e9fa8be), and its top is revision A's routed top with revision B's
+engine inside, unchanged in every cell and wire (runs r28 and r37, commits
+bf2abe6 and e9fa8be).
 
 Open, listed in `signoff/pending`:
 
@@ -143,8 +144,8 @@ engine's supply grid and clock tree in revision B are held by sign-off's
 `[frozen]` table, whose layers M1 to M6 except by name only the nets that the
 ECO changes (`signoff/cep_engine_revb.except.toml`, generated and checked by
 make). Hold margins are thin (the engine's +2.9 ps in revision A and +3.1 ps in
-revision B, run r37). Every figure on an SRAM path rests on the macro's
-typical-only timing view and is an estimate.
+revision B, run r37 at commit e9fa8be). Every figure on an SRAM path rests on
+the macro's typical-only timing view and is an estimate.
 
 The 1 GHz grade passes with little in hand (run r37 at commit e9fa8be): flat
 timing of the hierarchy at 1.0 ns keeps +29.6 ps of setup (the predicate
@@ -153,12 +154,12 @@ merge), and the top's worst ingress path +33.1 ps (`evt_tdata[247]`). The
 predicate column is clocked early at the slow corner and late at the fast
 corner against the top's registers; one clock buffer ahead of its clock pin and
 24 ps of hold kept in hand on its event and scan inputs offset that. The
-grade's power on the workload is 155.5 mW at the top (run r37). It drops into
-the 850 MHz grade's place only if the chip meets the shorter outside budgets of
-650 ps for ingress and 450 ps for the match output (integration notes, section
-"1 GHz grade"). The predicate column of the grade ends its global route 2,518
-tracks over the router's reduced capacity, on edges with free tracks, and
-routes with no marker (listed above).
+grade's power on the workload is 155.5 mW at the top (run r37 at commit
+e9fa8be). It drops into the 850 MHz grade's place only if the chip meets the
+shorter outside budgets of 650 ps for ingress and 450 ps for the match output
+(integration notes, section "1 GHz grade"). The predicate column of the grade
+ends its global route 2,518 tracks over the router's reduced capacity, on edges
+with free tracks, and routes with no marker (listed above).
 
 ## Targets and measured results
 
