@@ -197,3 +197,10 @@ of ``cep_top-revb`` had been stopped in its DRC step to leave them the
 machine. The three tops stay open (``signoff/pending``, ``r37_top_signoffs``).
 ``cep_top``, whose layout is release 1.0.1's byte for byte, was not signed off
 again.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit d357eae, with ``build/`` on an empty
+folder, an empty home folder and only the tool paths in the environment, ended
+with ``ci: 5 passed, 0 failed`` (exit 0), from 04:58 to 05:29.
