@@ -379,7 +379,7 @@ only a little in hand on the ingress side: its worst ingress path meets the
      - 396, 297 and 241 ps (run r27; the top's tree and registers are revision A's)
      - 378, 281 and 226 ps (run r37)
    * - Power on the sustained workload, typical corner
-     - 133.0 mW (run r28, with the released revision-B engine; run r37's sign-off of this top did not end)
+     - 133.0 mW (run r38, on run r37's revision-B engine)
      - 155.5 mW (run r37)
    * - SRAM macro power taken for IR drop
      - 3.5 mW

@@ -697,8 +697,9 @@ configuration ``cep_engine_1ghz-revc`` holds this with ``[frozen]``
 from ``layers`` by name (``signoff/cep_engine_1ghz-revc.except.toml``, which
 ``make revc-except`` writes from the ECO's own list and ``make
 check-revc-except`` checks before each sign-off). In run r37 the ECO routed 91
-nets, of which 89 changed, and moved no other net. ``cep_top_1ghz-revc`` is the base's routed top with
-revision C's engine inside, its own layout unchanged.
+nets, of which 89 changed, and moved no other net. ``cep_top_1ghz-revc`` is
+the base's routed top with revision C's engine inside, its own layout
+unchanged.
 
 RTL freeze
 ----------

@@ -194,7 +194,7 @@ The sign-offs of ``cep_top_1ghz-spare`` and ``cep_top_1ghz-revc`` (each with
 ``-j 4``) were still in their DRC step (7 and 70 of 220 windows) when they
 were stopped to leave the machine to CI before the session's end, and the one
 of ``cep_top-revb`` had been stopped in its DRC step to leave them the
-machine. The three tops stay open (``signoff/pending``, ``r37_top_signoffs``).
+machine. Run r38 took the three tops' sign-offs up again on this build.
 ``cep_top``, whose layout is release 1.0.1's byte for byte, was not signed off
 again.
 

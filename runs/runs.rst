@@ -1098,3 +1098,23 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,105
      - 26,342
+   * - `r38 <r38_top_signoffs.rst>`_
+     - ``cep_top``, revision B
+     - r37's build, sign-off: PASS
+     - +0.075
+     - 0
+     - +0.004
+     - 13
+     - 0
+     - 83,132
+     - 27,948
+   * - `r38 <r38_top_signoffs.rst>`_
+     - ``cep_top_1ghz-spare``
+     - r37's layout, sign-off: PASS
+     - +0.033
+     - 0
+     - +0.006
+     - 10
+     - 0
+     - 83,143
+     - 26,575

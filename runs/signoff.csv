@@ -168,7 +168,7 @@ cep_top-revb,exceptions,5
 cep_top-revb,hold_slack_ns,0.004269
 cep_top-revb,max_delays_ns,1.176
 cep_top-revb,period_ns,1.176
-cep_top-revb,power_mw,132.986
+cep_top-revb,power_mw,133.045
 cep_top-revb,setup_slack_ns,0.075371
 cep_top-revb,synth_cells,24044
 cep_top-revb,timed_endpoints,30102
@@ -214,16 +214,16 @@ cep_top_1ghz-spare,bench_events_per_kcycle,1000
 cep_top_1ghz-spare,bench_hot_engine_events_per_kcycle,875
 cep_top_1ghz-spare,bench_hot_events_per_kcycle,515
 cep_top_1ghz-spare,bench_latency,15
-cep_top_1ghz-spare,cell_area_um2,4527.02
+cep_top_1ghz-spare,cell_area_um2,4516.3
 cep_top_1ghz-spare,core_area_um2,107498
 cep_top_1ghz-spare,die_area_um2,108237
 cep_top_1ghz-spare,excepted_endpoints,492
 cep_top_1ghz-spare,exceptions,5
-cep_top_1ghz-spare,hold_slack_ns,0.007761
+cep_top_1ghz-spare,hold_slack_ns,0.006316
 cep_top_1ghz-spare,max_delays_ns,1
 cep_top_1ghz-spare,period_ns,1
-cep_top_1ghz-spare,power_mw,157.576
-cep_top_1ghz-spare,setup_slack_ns,0.033758
-cep_top_1ghz-spare,synth_cells,22838
+cep_top_1ghz-spare,power_mw,156.939
+cep_top_1ghz-spare,setup_slack_ns,0.033467
+cep_top_1ghz-spare,synth_cells,22743
 cep_top_1ghz-spare,timed_endpoints,30142
-cep_top_1ghz-spare,wire_length_um,329808
+cep_top_1ghz-spare,wire_length_um,328674
