@@ -1118,3 +1118,13 @@ on the SRAM paths rest on the typical-only macro model and are estimates.
      - 0
      - 83,143
      - 26,575
+   * - `r38 <r38_top_signoffs.rst>`_
+     - ``cep_top_1ghz-revc``
+     - r37's layout, sign-off: PASS
+     - +0.033
+     - 0
+     - +0.006
+     - 10
+     - 0
+     - 83,143
+     - 26,575

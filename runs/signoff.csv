@@ -196,19 +196,19 @@ cep_top_1ghz-revc,bench_events_per_kcycle,1000
 cep_top_1ghz-revc,bench_hot_engine_events_per_kcycle,875
 cep_top_1ghz-revc,bench_hot_events_per_kcycle,515
 cep_top_1ghz-revc,bench_latency,15
-cep_top_1ghz-revc,cell_area_um2,4527.02
+cep_top_1ghz-revc,cell_area_um2,4516.3
 cep_top_1ghz-revc,core_area_um2,107498
 cep_top_1ghz-revc,die_area_um2,108237
 cep_top_1ghz-revc,excepted_endpoints,492
 cep_top_1ghz-revc,exceptions,5
-cep_top_1ghz-revc,hold_slack_ns,0.007761
+cep_top_1ghz-revc,hold_slack_ns,0.006316
 cep_top_1ghz-revc,max_delays_ns,1
 cep_top_1ghz-revc,period_ns,1
-cep_top_1ghz-revc,power_mw,157.579
-cep_top_1ghz-revc,setup_slack_ns,0.033758
-cep_top_1ghz-revc,synth_cells,22838
+cep_top_1ghz-revc,power_mw,156.943
+cep_top_1ghz-revc,setup_slack_ns,0.033467
+cep_top_1ghz-revc,synth_cells,22743
 cep_top_1ghz-revc,timed_endpoints,30142
-cep_top_1ghz-revc,wire_length_um,329808
+cep_top_1ghz-revc,wire_length_um,328674
 cep_top_1ghz-spare,bench_engine_events_per_kcycle,899
 cep_top_1ghz-spare,bench_events_per_kcycle,1000
 cep_top_1ghz-spare,bench_hot_engine_events_per_kcycle,875

@@ -26,21 +26,21 @@ change reaches every layout built from revision B's RTL, so revision B's
 engine (a new ECO on revision A's routed engine, now routed around held
 wiring), the 1 GHz grade, the spare-cell base and revision C on it are laid
 out anew in run r37, the working build of commit e9fa8be, and the figures of
-those columns below are r37's, with the tops' sign-off figures from run r38.
-Revision A's levels and the predicate columns of both 1 GHz layouts came out
-byte for byte as released. In run r37 `cep_engine`, `cep_predicate`,
-`cep_predicate_1ghz`, `cep_predicate_1ghz-spare`, `cep_engine-revb`,
-`cep_engine_1ghz`, `cep_engine_1ghz-spare`, `cep_engine_1ghz-revc` and
-`cep_top_1ghz` gave SIGNOFF PASS, and every own check of the new layouts
-passed but revision C's IR split, which waits for its top's sign-off (the
-spare-cell base's passed in run r38, once its top was signed off). Run r38 signed off two of the three tops that r37 left open, on
-the same build: `cep_top-revb` and `cep_top_1ghz-spare` gave SIGNOFF PASS. The
-sign-off of `cep_top_1ghz-revc` had not ended when this was written; it is
-open and listed in `signoff/pending` (`r37_top_signoffs`). `cep_top`, whose
-layout is release 1.0.1's, was not signed off again. No release holds the new
-layouts yet. The released layouts are those of releases 1.0.1, 1.1 and 1.2
-below: make rebuilds them in the tree of commit ed9eb46, and the ECO patch and
-scripts that they took stand in `eco/released/`, outside the build and CI.
+those columns below are r37's, with the sign-off figures of revision B's top,
+the spare-cell base's top and revision C's top from run r38. Revision A's
+levels and the predicate columns of both 1 GHz layouts came out byte for byte
+as released. In run r37 `cep_engine`, `cep_predicate`, `cep_predicate_1ghz`,
+`cep_predicate_1ghz-spare`, `cep_engine-revb`, `cep_engine_1ghz`,
+`cep_engine_1ghz-spare`, `cep_engine_1ghz-revc` and `cep_top_1ghz` gave
+SIGNOFF PASS, and every own check of the new layouts passed (the IR splits of
+the spare-cell base and of revision C in run r38, once their tops were signed
+off). Run r38 signed off the three tops that r37 left open, on the same build:
+`cep_top-revb`, `cep_top_1ghz-spare` and `cep_top_1ghz-revc` gave SIGNOFF
+PASS. `cep_top`, whose layout is release 1.0.1's, was not signed off again. No
+release holds the new layouts yet. The released layouts are those of releases
+1.0.1, 1.1 and 1.2 below: make rebuilds them in the tree of commit ed9eb46,
+and the ECO patch and scripts that they took stand in `eco/released/`, outside
+the build and CI.
 
 Release 1.0 holds both revisions of every level, revision A (base) and
 revision B (the repeat cap in each engine's `CONTROL` register). One
@@ -171,9 +171,8 @@ r28, r31 and r36 gave every figure again, and run r37 rebuilt its layouts byte
 for byte. The columns of revision B, the 1 GHz grade, the spare-cell base and
 revision C come from run r37, the working build of commit e9fa8be with the
 mended RTL, its sign-offs and its own checks, and from run r38, the sign-offs
-of revision B's top and the spare-cell base's top on the same build (revision
-C's top's had not ended when this was written, so its figures are left open).
-Revision B's top is revision A's
+of revision B's top, the spare-cell base's top and revision C's top on the
+same build. Revision B's top is revision A's
 layout with revision B's engine, and the predicate columns are revision A's and
 release 1.1's and 1.2's. Throughput figures, coverage and mutants come from the
 bench runs of the same sign-offs. The 1 GHz grade's limits are 1.0 ns, 650 ps
@@ -182,9 +181,9 @@ the spare-cell base of run r37.
 
 | Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) | Spare-cell base (1 GHz) | Revision C (1 GHz) |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.042 ns, top +0.075 ns (run r38), flat +0.021 ns | at 1.0 ns: engine +0.050 ns, predicate +0.025 ns, top +0.033 ns; flat hierarchy +0.030 ns | at 1.0 ns: engine +0.109 ns, predicate +0.020 ns, top +0.033 ns (run r38); flat hierarchy +0.029 ns | engine +0.090 ns, top (sign-off not ended); flat hierarchy +0.030 ns |
-| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0031 ns, top +0.0043 ns (run r38), flat +0.0044 ns | engine +0.0081 ns, predicate +0.0102 ns, top +0.0083 ns; flat +0.0081 ns | engine +0.0082 ns, predicate +0.0090 ns, top +0.0063 ns (run r38); flat +0.0053 ns | engine +0.0081 ns, top (sign-off not ended); flat +0.0062 ns |
-| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level | func and shift pass at SS, TT and FF at every level (top: run r38) | func and shift pass at SS, TT and FF in the engine; the top's sign-off had not ended |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps | setup slack at least 0 at 1.176 ns | engine +0.061 ns, predicate +0.049 ns, top +0.075 ns, flat hierarchy +0.032 ns | engine +0.042 ns, top +0.075 ns (run r38), flat +0.021 ns | at 1.0 ns: engine +0.050 ns, predicate +0.025 ns, top +0.033 ns; flat hierarchy +0.030 ns | at 1.0 ns: engine +0.109 ns, predicate +0.020 ns, top +0.033 ns (run r38); flat hierarchy +0.029 ns | engine +0.090 ns, top +0.033 ns (run r38); flat hierarchy +0.030 ns |
+| Hold at FF and SS, 10 ps | hold slack at least 0 | engine +0.0029 ns, predicate +0.0067 ns, top +0.0043 ns, flat +0.0043 ns | engine +0.0031 ns, top +0.0043 ns (run r38), flat +0.0044 ns | engine +0.0081 ns, predicate +0.0102 ns, top +0.0083 ns; flat +0.0081 ns | engine +0.0082 ns, predicate +0.0090 ns, top +0.0063 ns (run r38); flat +0.0053 ns | engine +0.0081 ns, top +0.0063 ns (run r38); flat +0.0062 ns |
+| Ring clock 100 MHz, asynchronous; scan shift at 100 MHz | both modes timed at every corner | func and shift pass at SS, TT and FF at every level | the same | func and shift pass at SS, TT and FF at every level | func and shift pass at SS, TT and FF at every level (top: run r38) | func and shift pass at SS, TT and FF at every level (top: run r38) |
 | Event ingress | 765 ps outside | met: the top's worst setup path, from `evt_tvalid`, has +0.075 ns | the same | 650 ps outside: met, the top's worst setup path (`evt_tdata[247]`) has +0.033 ns | 650 ps outside: met, the top's worst setup path (`evt_tdata[7]`) has +0.033 ns (run r38) | the base's top |
 | Match output | 530 ps outside | met within the top's slack | the same | 450 ps outside: met within the top's slack | 450 ps outside: met within the top's slack (run r38) | the same |
 | Ring ports | 4.0 ns outside | met within the top's slack | the same | the same | the same | the same |
@@ -192,9 +191,9 @@ the spare-cell base of run r37.
 | Starting utilization | engine 52%, predicate 58% | 52% and 58% at floorplan (55.2% and 68.7% routed) | engine 55.7% routed | the released outlines | the released outlines; 53.8% and 63.5% placed without the spares | the base's |
 | Channels between partitions | at most 12 um | 6 um | 6 um | 6 um | 6 um | 6 um |
 | Routing layers | M1-M6 partitions, M1-M7 top | as required | as required | as required | as required | as required; the ECO changes M1 to M6 only |
-| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.22%, top 0.58% (run r38) | engine 0.37%, predicate 0.23%, top 0.67% | engine 0.34%, predicate 0.26%, top 0.68% (run r38) | engine 0.34%, top (sign-off not ended) |
+| Static IR drop | under 3% per rail, 1.4% per partition plus 1.5% top | engine 0.20%, predicate 0.20%, top 0.58% | engine 0.22%, top 0.58% (run r38) | engine 0.37%, predicate 0.23%, top 0.67% | engine 0.34%, predicate 0.26%, top 0.68% (run r38) | engine 0.34%, top 0.68% (run r38) |
 | Outlines at RTL freeze | engine 18,510 um2, predicate 4,481 um2, top 108,240 um2 | 18,509, 4,480 and 108,237 um2 | the same | the released outlines and pins, held by `[frozen]` | the released outlines and pins, held by `[frozen]` at every level (top: run r38) | the base's, held by `[frozen]` |
-| Power on the workload |  | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW (run r38) | engine 34.3 mW, predicate 4.78 mW, top 155.5 mW | engine 34.6 mW, predicate 4.76 mW, top 156.9 mW (run r38) | engine 34.6 mW, top (sign-off not ended) |
+| Power on the workload |  | engine 29.3 mW, top 132.9 mW | engine 29.3 mW, top 133.0 mW (run r38) | engine 34.3 mW, predicate 4.78 mW, top 155.5 mW | engine 34.6 mW, predicate 4.76 mW, top 156.9 mW (run r38) | engine 34.6 mW, top 156.9 mW (run r38) |
 | Latency, accepted event to record | at most 16 cycles | 15 | 15 | 15 | 15 | 15 |
 | Sustained events | 1000 per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
 | One hot key | 500 per 1000 cycles | 515 | 515 | 515 | 515 | 515 |
@@ -202,7 +201,7 @@ the spare-cell base of run r37.
 | Engine aspect ratio | at most 2:1 | 1.99:1 (96.6 x 191.7 um) | the same | the same | the same | the same |
 | ECO | at most 300 old instances moved or resized, equivalent to the changed RTL |  | 0 moved, 0 resized, 1,574 cells added and 685 removed; 2,775 nets routed anew and 685 taken out, no clock net but the `CONTROL` gate's output among them; proved equivalent | not applicable: a new implementation | not applicable: a new implementation | metal-only: 0 cells added, removed, moved or resized, 91 nets rerouted; proved equivalent |
 | Size | about 111,000 cells and 16 SRAM macros as placed | 151,279 placed standard cells without taps and fill (engine 26,051 four times, predicate 19,127, top 27,948), 36% more, and 125,281 synthesized; 16 macros (`python3 scripts/count_cells.py build`, reasons in the plan's size as placed) | engine 26,940 placed | engine 27,326, predicate 19,087, top 26,342 placed | engine 27,596, predicate 19,338, top 26,575 placed, of them 513, 224 and 280 spare cells | the base's |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top (run r38); mutants 29 of 30 (engine), 30 of 30 (top, run r38) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (predicate), 30 of 30 (top) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top (run r38); mutants 29 of 30 (engine), 30 of 30 (predicate), 30 of 30 (top, run r38) | 100% lines and branches (engine); mutants 29 of 30 (engine), (sign-off not ended) (top) |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.9% lines, 99.3% branches at the top; mutants 28 of 30 (engine), 30 of 30 (predicate and top) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top (run r38); mutants 29 of 30 (engine), 30 of 30 (top, run r38) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top; mutants 29 of 30 (engine), 30 of 30 (predicate), 30 of 30 (top) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top (run r38); mutants 29 of 30 (engine), 30 of 30 (predicate), 30 of 30 (top, run r38) | 100% lines and branches (engine), 99.9% lines and 99.3% branches at the top (run r38); mutants 29 of 30 (engine), 30 of 30 (top, run r38) |
 
 ## Using the repository
 
