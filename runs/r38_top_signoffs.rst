@@ -107,4 +107,7 @@ CI
 folder, an empty home folder and only the tool paths in the environment, ended
 with ``ci: 5 passed, 0 failed`` (exit 0), from 08:51 to 09:28. The commit
 after it adds revision C's top's results to the documents, the run table and
-``runs/signoff.csv``, and takes the pending row out.
+``runs/signoff.csv``, and takes the pending row out. The same run on a fresh
+clone of commit ee1ef1d, which names run r38's trees in the README, also ended
+with ``ci: 5 passed, 0 failed`` (exit 0), from 09:52 to 10:18. The commit after
+it changes this record and the README's wording only.

@@ -35,13 +35,14 @@ as released. In run r37 `cep_engine`, `cep_predicate`, `cep_predicate_1ghz`,
 SIGNOFF PASS, and every own check of the new layouts passed (the IR splits of
 the spare-cell base and of revision C in run r38, once their tops were signed
 off). Run r38 signed off the three tops that r37 left open, on the same build,
-in the tree of commit fcfc30c (the layouts and sources of e9fa8be; later
-commits change documents and recorded figures only): `cep_top-revb`,
-`cep_top_1ghz-spare` and `cep_top_1ghz-revc` gave SIGNOFF PASS. `cep_top`,
-whose layout is release 1.0.1's, was not signed off again. No release holds
-the new layouts yet. The released layouts are those of releases 1.0.1, 1.1 and
-1.2 below: make rebuilds them in the tree of commit ed9eb46, and the ECO patch
-and scripts that they took stand in `eco/released/`, outside the build and CI.
+in the trees of commits fcfc30c and 1a1f416 (the layouts and sources of
+e9fa8be; later commits change documents and recorded figures only):
+`cep_top-revb`, `cep_top_1ghz-spare` and `cep_top_1ghz-revc` gave SIGNOFF
+PASS. `cep_top`, whose layout is release 1.0.1's, was not signed off again. No
+release holds the new layouts yet. The released layouts are those of releases
+1.0.1, 1.1 and 1.2 below: make rebuilds them in the tree of commit ed9eb46,
+and the ECO patch and scripts that they took stand in `eco/released/`, outside
+the build and CI.
 
 Release 1.0 holds both revisions of every level, revision A (base) and
 revision B (the repeat cap in each engine's `CONTROL` register). One
@@ -173,12 +174,12 @@ for byte. The columns of revision B, the 1 GHz grade, the spare-cell base and
 revision C come from run r37, the working build of commit e9fa8be with the
 mended RTL, its sign-offs and its own checks, and from run r38, the sign-offs
 of revision B's top, the spare-cell base's top and revision C's top on the
-same build (in the tree of commit fcfc30c). Revision B's top is revision A's
-layout with revision B's engine, and the predicate columns are revision A's and
-release 1.1's and 1.2's. Throughput figures, coverage and mutants come from the
-bench runs of the same sign-offs. The 1 GHz grade's limits are 1.0 ns, 650 ps
-of ingress and 450 ps of match output outside. Revision C is metal-only against
-the spare-cell base of run r37.
+same build (in the trees of commits fcfc30c and 1a1f416). Revision B's top is
+revision A's layout with revision B's engine, and the predicate columns are
+revision A's and release 1.1's and 1.2's. Throughput figures, coverage and
+mutants come from the bench runs of the same sign-offs. The 1 GHz grade's
+limits are 1.0 ns, 650 ps of ingress and 450 ps of match output outside.
+Revision C is metal-only against the spare-cell base of run r37.
 
 | Target | Limit | Revision A | Revision B | 1 GHz grade (revision B) | Spare-cell base (1 GHz) | Revision C (1 GHz) |
 |---|---|---|---|---|---|---|
