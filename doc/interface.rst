@@ -49,12 +49,12 @@ revision B reads as zero and no run is capped. In revision C it also clears
 ``DROP_PEAK``. ``evt_tready`` and ``match_tvalid`` fall as soon as ``rst_n``
 falls. ``evt_tready`` is low at the first four rising edges of ``clk`` after
 ``rst_n`` rises and high at the fifth. The ring stop keeps working through a
-core reset. An access is answered with status 1 (core in reset), without
-changing any register, when its request reaches the core while the core is in
-reset, which lasts from three ``clk`` cycles after ``rst_n`` falls until three
-after it rises. The request reaches the core one ``ring_clk`` cycle and two
-``clk`` cycles after the stop takes its word, so an access taken within that
-time of either edge of ``rst_n`` may get either outcome.
+core reset. An access that the ring stop takes while ``rst_n`` is low and
+answers before ``rst_n`` rises gets status 1 (core in reset) and changes no
+register. An access answered before ``rst_n`` falls, or taken after ``rst_n``
+rises, is carried out. Any other access may get either outcome. This holds
+while ``clk`` is at least as fast as ``ring_clk``. "Takes" and "answers" are
+the edges that the answer bound names (section "Register ring").
 
 A ring reset (``ring_rst_n`` low) returns the ring stop to idle and drops the
 access that it holds, without an answer. ``ring_out_valid`` falls as soon as
@@ -484,8 +484,9 @@ Conflicts and ordering
    * - More survivors than run slots
      - The lowest states are dropped and counted (rule 8).
    * - A ring access during a core reset
-     - Answered with status 1, nothing changed, when its request reaches the
-       core in reset (section "Clocks and resets").
+     - Status 1, nothing changed, when taken while ``rst_n`` is low and
+       answered before it rises. Either outcome when the access spans an edge
+       of ``rst_n`` (section "Clocks and resets").
    * - A ring access during a ring reset
      - Dropped without an answer. It may or may not have taken effect.
    * - A second request word before the answer
